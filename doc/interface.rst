@@ -1,0 +1,361 @@
+ZAP engine interface specification
+==================================
+
+The ZAP engine has two PES inputs, a correction lookup port toward the servo
+controller, a 32-bit stream toward the disk formatter and an AHB-Lite slave
+for control. All ports except the AHB slave and ``irq`` are on ``clk``. Every
+port is driven from or captured in a flop next to its pin. This document gives
+what is seen at the ports and registers, and the outcome wherever requests
+can meet on one address or resource. The function and arithmetic are in the
+ZAP learning engine specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     -
+     - reset of the ``hclk`` domain, active low, asynchronous assertion
+   * - ``pes0_valid``, ``pes1_valid``
+     - in
+     - 1
+     - clk
+     - a PES is offered
+   * - ``pes0_wedge``, ``pes1_wedge``
+     - in
+     - 9
+     - clk
+     - wedge index 0 to 511
+   * - ``pes0_data``, ``pes1_data``
+     - in
+     - 16
+     - clk
+     - PES, two's complement
+   * - ``pes0_ready``, ``pes1_ready``
+     - out
+     - 1
+     - clk
+     - the PES is taken in a cycle with valid and ready high
+   * - ``cor_req_valid``
+     - in
+     - 1
+     - clk
+     - lookup request
+   * - ``cor_req_act``
+     - in
+     - 1
+     - clk
+     - actuator of the request
+   * - ``cor_req_wedge``
+     - in
+     - 9
+     - clk
+     - wedge of the request
+   * - ``cor_req_ready``
+     - out
+     - 1
+     - clk
+     - low only while the ``clk`` domain is in reset; a request is taken in a
+       cycle with valid and ready high
+   * - ``cor_rsp_valid``
+     - out
+     - 1
+     - clk
+     - high exactly 3 cycles after a taken request
+   * - ``cor_rsp_data``
+     - out
+     - 32
+     - clk
+     - the correction; 0 when ``cor_rsp_valid`` is low
+   * - ``fmt_valid``
+     - out
+     - 1
+     - clk
+     - a beat is offered; it stays with its data until taken
+   * - ``fmt_data``
+     - out
+     - 32
+     - clk
+     - header or data beat
+   * - ``fmt_first``
+     - out
+     - 1
+     - clk
+     - the beat is a frame header
+   * - ``fmt_last``
+     - out
+     - 1
+     - clk
+     - the beat is the last of a frame
+   * - ``fmt_ready``
+     - in
+     - 1
+     - clk
+     - the beat is taken in a cycle with valid and ready high
+   * - ``hsel``, ``haddr[13:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - level interrupt, high while IRQ_STATUS AND IRQ_ENABLE is not zero
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan shift; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan enable and test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs
+
+Port timing is counted from the mean clock arrival at the registers, with a
+minimum of 0 ns. The same budgets hold for A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input (ns)
+     - Output (ns)
+   * - PES
+     - 3.2
+     - 3.2
+   * - Correction lookup
+     - 3.1
+     - 3.3
+   * - Formatter
+     - 4.0
+     - 4.2
+   * - AHB-Lite and ``irq``
+     - 4.5
+     - 4.5
+   * - Resets
+     - asynchronous, bounded at 8.0
+     -
+   * - All ports in shift mode
+     - 10.0
+     - 10.0
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 15 fF.
+
+AHB-Lite slave
+--------------
+
+A transfer is selected when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+IDLE and BUSY transfers get a zero-wait OKAY. A selected transfer gets an
+ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low and then high)
+when ``hsize`` is not 3'b010, when ``haddr[1:0]`` is not zero, or when the
+``clk`` domain is in reset at the start of the transfer or while it waits.
+Every other transfer crosses the bridge and ends with OKAY after a wait of
+about 10 cycles, more when the resource is busy (see Collisions). Reserved
+addresses read as zero and ignore writes.
+
+Registers
+---------
+
+Addresses are byte offsets in the 16 KiB window. Per-actuator registers of
+actuator a lie at 0x040 + 0x20 a. Fields not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] EN0, [1] EN1: actuator enabled
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - [0] CLEAR: clear after ``rst_n`` in progress; [1] JOB0, [2] JOB1: a
+       window of the actuator is waiting or being learned and has not landed;
+       [3] SEQ: the sequencer is busy
+   * - 0x008
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE0, [1] DONE1: a store landed; [2] DROP0, [3] DROP1: a frame was
+       dropped; [4] MISS0, [5] MISS1: a load found a wedge whose count differs
+       from N
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x040 + 0x20 a
+     - CFG
+     - RW
+     - 0
+     - [3:0] NM1: the window is NM1 + 1 revolutions
+   * - 0x044 + 0x20 a
+     - GAIN
+     - RW
+     - 0
+     - [15:0] learning gain g, Q0.16, including 1/N
+   * - 0x048 + 0x20 a
+     - LIMIT
+     - RW
+     - 0
+     - [27:0] clamp limit L
+   * - 0x04C + 0x20 a
+     - Q256
+     - RW
+     - 0
+     - [15:0] Q weight of bin 256, Q0.16
+   * - 0x050 + 0x20 a
+     - WINDOWS
+     - RO
+     - 0
+     - [15:0] windows ended since reset, wraps
+   * - 0x054 + 0x20 a
+     - MISSED
+     - RO
+     - 0
+     - [9:0] wedges loaded as zero by the last load
+   * - 0x058 + 0x20 a
+     - DROPPED
+     - RO
+     - 0
+     - [15:0] frames dropped since reset, saturates
+   * - 0x05C + 0x20 a
+     - UPD_CYCLES
+     - RO
+     - 0
+     - [15:0] cycles of the last update, saturates
+   * - 0x1000 + 4 w
+     - COR0[w]
+     - RW
+     -
+     - correction of actuator 0, wedge w
+   * - 0x1800 + 4 w
+     - COR1[w]
+     - RW
+     -
+     - correction of actuator 1, wedge w
+   * - 0x2000 + 8 k
+     - INV0[k].S
+     - RW
+     -
+     - [31:16] S_re, [15:0] S_im of bin k (k = 0: S of bin 0, S of bin 256)
+   * - 0x2004 + 8 k
+     - INV0[k].Q
+     - RW
+     -
+     - [15:0] Q of bin k
+   * - 0x2800 + 8 k, 0x2804 + 8 k
+     - INV1[k].S, INV1[k].Q
+     - RW
+     -
+     - as INV0
+
+CFG, GAIN, LIMIT and Q256 are read by the wedge interface at a window start
+(the active set) and copied to the update set at the window end, so an update
+always uses the set of its own window. A write during a window takes effect
+at the next window. A write to an INV field changes only that field. After
+``rst_n`` the ``clk`` domain clears ACC, COR and INV, so every table reads as
+zero until it is written.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Lookup, store, compressor read pass and register access on CORa
+     - The lookup is served in its cycle. A register access waits until the
+       store's read-modify-writes in flight have been written, then takes the
+       next free cycle; the store issues no new read while it waits. The
+       compressor reads only in cycles that nothing else uses.
+   * - Register write of value V to CORa[w] and the store of w
+     - Either order: CORa[w] ends as sat32(V + inc[w]) or as V.
+   * - Register read of CORa[w] and the store of w
+     - Either the old or the new word.
+   * - Lookup of wedge w and the store of w
+     - Either the old or the new word, never a mixture.
+   * - Lookup during the clear after ``rst_n``
+     - Returns zero.
+   * - Register access to COR or INV during the clear after ``rst_n``
+     - Waits until the clear ends, so no early write is lost.
+   * - Register access to INVa during actuator a's learning update
+     - Waits until the learning-update step ends (about 300 cycles).
+   * - PES of a new window for wedge w before the previous load cleared w
+     - Waits in the queue; ``pesN_ready`` falls when the queue is full.
+   * - Window end while the previous job of that actuator has not landed
+     - Waits; the queue holds its PES.
+   * - Window ends of both actuators in one cycle
+     - Actuator 0 is learned first.
+   * - New frame while CMPa holds a frame not yet sent completely
+     - The new frame is dropped whole, DROPPED and IRQ DROPa are set.
+   * - Frames of both actuators ready
+     - Sent in the order their compression ended, actuator 0 first on a tie.
+   * - Settings written during a window
+     - Used from the next window on.
+   * - Actuator disabled during a window
+     - The window is abandoned without an update; a job already raised
+       completes.
+   * - AHB transfer while the ``clk`` domain is in reset
+     - ERROR.
+   * - ``rst_n`` during an AHB transfer
+     - The transfer ends with ERROR; a write may or may not have been done.
+   * - ``hresetn`` during an AHB transfer
+     - The bridge drops an access not yet started and completes a started
+       one without an acknowledge. The next transfer waits until the old
+       acknowledge is low.
+   * - Lookup request while ``cor_req_ready`` is low
+     - Not taken, no response.
+   * - ``rst_n`` during a frame
+     - The frame stops without ``fmt_last``; the next beat after the reset is
+       a header.

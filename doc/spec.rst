@@ -1,0 +1,476 @@
+ZAP learning engine specification
+=================================
+
+The ZAP engine learns the repeatable runout (RRO) of both actuators of a
+dual-actuator drive and serves the learned correction to the servo
+controller. Each actuator's position error signal (PES) is summed per wedge
+over a window of N revolutions (N = 1 to 16, 512 wedges a revolution). At the
+end of a window the 512 sums are transformed to the frequency domain, each bin
+is multiplied by the stored inverse loop sensitivity, the learning gain and
+the Q-filter weight, the result is transformed back and added with saturation
+to the stored correction of each wedge. The new corrections are compressed to
+8 bits a wedge and streamed to the disk formatter.
+
+The block is one flat level, ``zap_engine``, in IHP SG13G2 with 16
+single-port SRAM macros of the kit. Revision A0 runs the main clock ``clk`` at
+115 MHz (8.70 ns). Revision B0 runs it at 120 MHz (8.33 ns) and is made from
+the routed A0 database by timing ECO. The RTL is the same for both, so every
+pipeline is designed for 8.33 ns.
+
+Ports, registers and the outcome of colliding requests are given in the
+interface specification (ZAP engine interface specification). This document
+gives the function, the arithmetic, the schedule, clocking, resets and the
+floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Wedge interface, one per actuator
+     - ``zap_wedge``
+     - PES queue, per-wedge sum over the window, revolution and window
+       detection, setting sets, load stream and ACC clear
+     - ACC0, ACC1
+   * - Sequencer
+     - ``zap_sequencer``
+     - job order, load, forward transform, split, learning update, inverse
+       split, inverse transform and store stream, one actuator at a time;
+       sensitivity tables and their register port
+     - INV0, INV1
+   * - Butterfly lane, ``LANES`` copies
+     - ``zap_lane``
+     - radix-2 butterfly with four 32 x 16 multipliers, also used for the
+       split, the inverse split and the per-bin update
+     -
+   * - Twiddle table
+     - ``zap_twiddle``
+     - W512^k, 16 bits, one quarter wave, one read port per lane
+     -
+   * - Buffer banks
+     - ``zap_banks``
+     - eight 64 x 64 banks as two ping-pong buffers of 256 complex words,
+       bank mapping and the lane crossbar
+     - BUF0 to BUF7
+   * - Correction store and lookup
+     - ``zap_correction``
+     - clear after reset, lookup pipeline, read-modify-write with
+       saturation, register port, read pass for the compressor
+     - COR0, COR1
+   * - Compressor
+     - ``zap_compress``
+     - shift selection, 8-bit packing, frame buffer, 32-bit stream
+     - CMP0, CMP1
+   * - Registers
+     - ``zap_regs``
+     - control, settings, status, interrupt sources, table access routing
+     -
+   * - AHB slave and bridge
+     - ``zap_ahb``, ``zap_bridge``
+     - AHB-Lite protocol on ``hclk``, four-phase request and acknowledge
+       handshake into the ``clk`` domain
+     -
+   * - Wrappers
+     - ``zap_sram_512x32``, ``zap_sram_64x64``, ``zap_sram_256x48``,
+       ``zap_sram_256x16``, ``zap_clock_gate``, ``zap_sync``,
+       ``zap_reset_sync``
+     - the kit's macros, the gating cell and the synchronizers
+     -
+
+``LANES`` is the sizing parameter of ``zap_engine`` (1 or 2). The design is
+built with ``LANES = 2``. With one lane the update takes about 2,900 cycles
+and both actuators land in about 9,200 cycles, over the throughput targets.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that ties the BIST pins inactive, ties
+``A_DLY`` to 1 and registers ``A_DOUT`` in flops placed at the macro's pins, so
+read data is available two cycles after the address is presented. No logic
+stands between ``A_DOUT`` and that register, because the access time at the
+slow corner is 5.0 ns (256x16) to 6.4 ns (512x32). The bit mask is all ones,
+except for register writes to INV, which write one field and mask the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Word
+   * - ACC0, ACC1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - {7'b0, count[4:0], sum[19:0]} of one wedge of one actuator
+   * - COR0, COR1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - correction of one wedge, 32-bit two's complement
+   * - BUF0 to BUF7
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - {re[31:0], im[31:0]}; BUF0 to BUF3 form buffer 0, BUF4 to BUF7 buffer 1
+   * - INV0, INV1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - {S_re[15:0], S_im[15:0], Q[15:0]} of bin k; entry 0 holds
+       {S of bin 0, S of bin 256, Q of bin 0}
+   * - CMP0, CMP1
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - {byte of wedge 2m+1, byte of wedge 2m} at address m
+
+The macros cover 920,751 um2.
+
+Numbers
+-------
+
+All values are two's complement unless stated. The following operators
+define every rounding. ``>>`` is an arithmetic shift, so it rounds towards
+minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operator
+     - Definition
+   * - rnd(x, n)
+     - (x + 2^(n-1)) >> n, computed without overflow
+   * - sat32(x)
+     - x limited to [-2^31, 2^31 - 1]
+   * - half(x)
+     - (x + 1) >> 1, taken to 32 bits
+   * - wrap32(x)
+     - the low 32 bits of x
+   * - clamp(x, L)
+     - x limited to [-L, L]
+   * - conj(v), j*v, -j*v
+     - (re, -im), (-im, re), (im, -re)
+
+Formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Value
+   * - PES
+     - 16, signed
+     - integer
+   * - ACC sum
+     - 20, signed
+     - sum of up to 16 PES, never overflows
+   * - Transform data
+     - 32 + 32, signed
+     - (re, im)
+   * - Twiddle W
+     - 16 + 16, signed
+     - Q1.14, value / 16384
+   * - S (inverse sensitivity)
+     - 16 + 16, signed
+     - Q9.6, value / 64
+   * - Q weight, learning gain g
+     - 16, unsigned
+     - Q0.16, value / 65536
+   * - gq = (g * Q) >> 18
+     - 14, unsigned
+     - Q0.14, value / 16384
+   * - Clamp limit L
+     - 28, unsigned
+     - integer, 0 to 2^28 - 1
+   * - Correction
+     - 32, signed
+     - integer, saturating
+
+The complex multiply of a lane is
+
+  cmul(b, W, n) = ( sat32(rnd(b.re*W.re - b.im*W.im, n)),
+  sat32(rnd(b.re*W.im + b.im*W.re, n)) )
+
+with exact products and sums. In pair mode the cross terms are left out:
+
+  pmul(b, W, n) = ( sat32(rnd(b.re*W.re, n)), sat32(rnd(b.im*W.im, n)) )
+
+Twiddle table
+~~~~~~~~~~~~~
+
+C[k] = floor(16384 * cos(2*pi*k/512) + 0.5) for k = 0 to 128, so C[0] = 16384
+and C[128] = 0. For 0 <= k < 256 the cosine and sine are
+
+- k <= 128: cos(k) = C[k], sin(k) = C[128 - k]
+- k > 128: cos(k) = -C[256 - k], sin(k) = C[k - 128]
+
+The forward twiddle is Wf(k) = (cos(k), -sin(k)) and the inverse twiddle is
+Wi(k) = (cos(k), sin(k)). ``zap_twiddle`` holds C[0..128] in a table that
+``rtl/gen_twiddle.py`` writes.
+
+Update
+------
+
+An update belongs to one actuator a. Its settings (N, g, L, Q256) are the
+update set of the window that ended (see Windows). Buffer words are indexed
+0 to 255. br8(n) is n with its 8 bits in reverse order. Each pass reads one
+buffer and writes the other, so the order of operations within a pass does
+not change the result.
+
+Load
+  For w = 0 to 511 the wedge interface reads ACCa[w] and clears it. The value
+  x[w] is sum * 1024 if count = N, else 0, and the wedge is counted as missed.
+  Word n = (x[2n], x[2n+1]) is written to address br8(n).
+
+Forward transform
+  Eight stages s = 0 to 7 of 128 radix-2 decimation-in-time butterflies. A
+  butterfly of stage s has the index pair i0, i1 = i0 + 2^s, where bit s of i0
+  is 0, and the twiddle Wf(k) with k = (i0 mod 2^s) * 2^(8-s). With a = word
+  i0, b = word i1, t = cmul(b, W, 14):
+
+    word i0 <- (half(a.re + t.re), half(a.im + t.im))
+    word i1 <- (half(a.re - t.re), half(a.im - t.im))
+
+  The output is the 256-point transform Z[k] / 256 of z[n] = x[2n] + j x[2n+1]
+  in natural order.
+
+Split
+  For k = 0 to 128, with A = word k, B = word (256 - k) mod 256 and W = Wf(k):
+
+    a1 = wrap32(A + conj(B)), b1 = wrap32(-j*(A - conj(B))),
+    t = cmul(b1, W, 14), o0 = half(a1 + t), o1 = conj(half(a1 - t))
+
+  For 1 <= k <= 127, o0 is written to word k and o1 to word 256 - k. For
+  k = 128, o0 is written to word 128. For k = 0, (o0.re, o1.re) is written to
+  word 0, which then holds the two real bins X0 and X256. Word k holds X[k] / 256
+  of the 512-point transform of x for k = 1 to 255.
+
+Learning update
+  For each word k, with E = word k, the INVa entry k, gq = (g * Q[k]) >> 18:
+
+    k >= 1: P = cmul(E, (S_re, S_im), 6), Y = cmul(P, (gq, 0), 14)
+    k = 0:  P = pmul(E, (S0, S256), 6), Y = pmul(P, (gq0, gq256), 14)
+
+  where S0 and S256 are the S_re and S_im fields of entry 0, gq0 uses Q of
+  entry 0 and gq256 = (g * Q256) >> 18. Each component of Y is then
+  clamp(Y, L), and the result is written to word k. With two lanes, lane 0
+  forms P and lane 1 forms Y in one pass; with one lane they are two passes
+  and P is stored between them.
+
+Inverse split
+  For k = 0 to 128, with a = word k, b = word (256 - k) mod 256 and
+  W = Wi(k), except that for k = 0 a = (word0.re, 0), b = (word0.im, 0) and
+  W = (16384, 0):
+
+    a1 = wrap32(a + conj(b)), b1 = wrap32(a - conj(b)),
+    t = cmul(b1, W, 14), o0 = half(a1 + j*t), o1 = conj(half(a1 - j*t))
+
+  o0 is written to word br8(k). For 1 <= k <= 127, o1 is written to word
+  br8(256 - k).
+
+Inverse transform
+  The forward transform's stages with Wi in place of Wf. The output word n
+  holds (y[2n], y[2n+1]) in natural order.
+
+Store
+  For w = 0 to 511, with inc[w] = y[w]: CORa[w] <- sat32(CORa[w] + inc[w]).
+
+With identity settings the chain returns 4 x[w] / 1024 = 4 sum; in general
+inc is four times the 512-point inverse transform of X S g Q. The ranges
+below keep every wrap32 and half exact: loaded values are within 2^29, the
+transforms never grow the complex magnitude, and L < 2^28 bounds the
+inverse split.
+
+The reference model (model/zap_model.py) is bit-exact to these definitions.
+
+Bank mapping and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word i of a buffer lies in bank b(i) = {i[0] ^ i[6], ^i[7:0]} at row i[7:2].
+Each cycle the two lanes read four words from one buffer and write four words
+to the other, and these mappings put the four in four different banks:
+
+- Transform stage s: lane 0 takes i0 and lane 1 takes i0 ^ 2^m, with m = 1 for
+  s = 0 or 6 and m = 0 otherwise. Cycle c gives the six remaining bits of i0.
+- Split and inverse split: a cycle takes k and k ^ 2^(t+1), where 2^t is the
+  lowest set bit of k (1 <= k <= 127, k != 64). Two more cycles take k = 0
+  with k = 128, and k = 64 alone. The inverse split's writes to br8 addresses
+  also fall into four banks.
+- Learning update: one word a cycle.
+
+.. list-table:: Update schedule with two lanes
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Cycles
+     - Holds
+   * - Load
+     - 512 reads and 512 clears of ACCa, 256 buffer writes
+     - 1,024
+     - ACCa, one buffer
+   * - Forward transform
+     - 8 stages of 64 cycles plus the pipeline drain
+     - about 600
+     - lanes, all banks
+   * - Split
+     - 65 cycles plus drain
+     - about 75
+     - lanes, all banks
+   * - Learning update
+     - 256 words, one INVa read a cycle
+     - about 270
+     - lanes, INVa, all banks
+   * - Inverse split, inverse transform
+     - as above
+     - about 675
+     - lanes, all banks
+   * - Store
+     - 512 read-modify-writes of CORa
+     - 1,024 to 1,170
+     - CORa, one buffer
+
+- An update runs from the first read of the forward transform to the last
+  write of the inverse transform: about 1,620 cycles against 2,048. The
+  sequencer measures each update and shows it in UPD_CYCLES.
+- The load of the second actuator goes into the free buffer while the
+  first actuator's store drains the other. Both actuators land about
+  1,024 + 1,620 + 1,170 + 1,620 + 1,170 = 6,600 cycles after the last PES of
+  the window, against four wedges at 7,200 rpm (7,486 cycles at 115 MHz).
+- The second actuator's load starts about 2,650 cycles after the window
+  end, so its first PES of the new window (one wedge, 1,871 cycles, later)
+  waits about 780 cycles. Where the window end is only seen at the index wrap
+  (see Windows), the PES queue of two holds the wedge 0 and wedge 1 PES.
+
+Windows and the wedge interface
+-------------------------------
+
+Each wedge interface has a two-entry PES queue at its port. ``pesN_ready`` is
+high while the queue has room, the ``clk`` domain is out of reset and the ACC
+clear has ended. The head of the queue is processed as follows.
+
+- While the actuator is disabled (CTRL.EN), PES are taken and dropped, and
+  the window state returns to idle.
+- The first PES after enabling starts a window at revolution 0, whatever its
+  wedge. The active set (N, g, L, Q256) is loaded from the registers.
+- A revolution ends where the wedge index does not increase (w <= previous
+  wedge). If that ends revolution N - 1, the window ends there and this PES
+  belongs to revolution 0 of the next window (the fallback end).
+- The PES is added to ACCa[w]: sum + PES, count + 1.
+- After wedge 511 of revolution N - 1 is added, the window ends at once
+  (the normal end), and the next PES does not count as a wrap.
+
+At a window end the active set is copied to the update set, the active set is
+reloaded from the registers, WINDOWS is incremented and a job is raised for
+the sequencer. The update set is held until that job's store has landed. A
+window end that finds the previous job of its actuator still holding the
+update set waits, and the queue holds its PES (this cannot happen at the real
+wedge rate).
+
+A PES of the new window for wedge w waits in the queue until the load of the
+previous window has read and cleared ACCa[w]. A wedge whose count differs from
+N in the load is loaded as zero and counted in MISSED, so a missing or
+defective wedge never feeds a stale or power-up sum into an update.
+
+Correction lookup
+-----------------
+
+The lookup port takes a request in any cycle in which ``cor_req_valid`` and
+``cor_req_ready`` are high, with no backpressure otherwise. The response comes
+exactly three cycles later with ``cor_rsp_valid``. The servo controller sends
+at most one request for each actuator in any 8 cycles; this bounds the store
+and is asserted by the testbench. The lookup has priority on CORa over the
+store, the compressor's read pass and register access, and it returns the word
+of the wedge before or after that wedge's store write, never a mixture. Until
+the clear after ``rst_n`` has ended a lookup returns zero.
+
+Compressor and frames
+---------------------
+
+When the store of actuator a has landed, the compressor finds the shift
+s = the smallest value in 0 to 24 for which every new correction c of the
+actuator gives -128 <= (c >> s) <= 127, reads CORa once more and stores the
+byte (c >> s)[7:0] of each wedge in CMPa. It then sends one frame:
+
+- a header beat, with ``fmt_first``: {a, 2'b00, s[4:0], 8'h00,
+  window[15:0]}, where window is the WINDOWS count of the window learned;
+- 128 data beats, beat j = {byte 4j+3, byte 4j+2, byte 4j+1, byte 4j}, the last
+  with ``fmt_last``.
+
+Frames are sent whole, in the order their compression ended (actuator 0 first
+on a tie). If CMPa still holds a frame that has not been sent completely when
+the next store of actuator a lands, the new frame is dropped whole: nothing is
+written to CMPa, DROPPED is incremented and IRQ bit DROPa is set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Holds
+   * - ``clk``
+     - 8.70 ns (A0), 8.33 ns (B0)
+     - 40 ns
+     - all but the AHB slave and its half of the bridge
+   * - ``hclk``
+     - 10.0 ns, asynchronous to ``clk``
+     - 40 ns
+     - AHB slave, the bridge's request side, ``irq``
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
+is asserted asynchronously and released through a two-stage reset
+synchronizer of its own domain, which ``test_mode`` bypasses.
+
+The bridge is a four-phase handshake. The ``hclk`` side loads the address,
+direction and write data into holding registers, then raises ``req``. The
+``clk`` side synchronizes ``req`` in two stages, performs the access, loads the
+read data into a holding register and raises ``ack``. The ``hclk`` side
+synchronizes ``ack``, ends the AHB transfer and drops ``req``; the ``clk``
+side then drops ``ack``. The holding registers have no reset and change only
+when a transfer starts (address, data) or an access completes (read data), so
+they are stable whenever the other side can sample them.
+
+Reset of one domain alone:
+
+- ``rst_n`` alone: the ``clk`` domain returns to its reset state, clears ACC,
+  COR and INV (512 cycles) and loses any update, store or frame in progress.
+  A frame cut by the reset is never completed, so the formatter must discard a
+  frame that has no ``fmt_last`` when the next ``fmt_first`` arrives. The
+  ``hclk`` side sees the reset through a synchronizer (CLKRST) and ends a
+  waiting transfer, or any new one, with an ERROR response. ``pesN_ready`` and
+  ``cor_req_ready`` are low during the reset.
+- ``hresetn`` alone: the ``hclk`` side drops ``req``. The ``clk`` side drops an
+  access that it has not started when its synchronized ``req`` falls, and
+  completes one that it has started without raising ``ack``. After
+  ``hresetn`` the ``hclk`` side starts no transfer until it has seen ``ack``
+  low, so a stale acknowledge never completes a later transfer.
+
+Minimum reset lengths follow from these waits. ``rst_n`` must stay low for
+6 ``hclk`` cycles and 6 ``clk`` cycles (60 ns at the stated clocks): the
+``hclk`` side needs 3 cycles to see CLKRST and one more to drop ``req``, and
+the ``clk`` side's request synchronizer is held in reset meanwhile.
+``hresetn`` must stay low for 4 ``clk`` and 4 ``hclk`` cycles (40 ns), so that
+the ``clk`` side's two-stage synchronizer sees ``req`` low before it can rise
+again.
+
+Modes are ``func`` and ``shift``. In ``shift`` ``test_mode`` and ``scan_en``
+are 1, both clocks run at 25 MHz and every flop is on a scan chain. Chains 0
+to 6 hold ``clk`` flops and chain 7 holds ``hclk`` flops, so no chain crosses
+clocks, and no chain ends on a synchronizer's first stage. Clock gates
+(``sg13g2_slgcp_1`` behind ``zap_clock_gate``) cover the lanes, the bank
+ports and the update pipeline, and ``scan_en`` is their test enable.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H with W = 1.5 H, and the notch
+at the north-east corner is 0.40 W by 0.45 H, so the L has 0.82 of the box's
+area. The utilization at the floorplan is (scan-inserted standard cells +
+macros) / (L-shaped core area) = 53%. The floorplan scripts and the layout
+record give the sizes derived from the first synthesis.
