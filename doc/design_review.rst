@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each finding below came with a
+failing case, and the plan and the specification now carry its fix. A second
+reading of the plan gave six more cases, listed after the first eleven. The
+last column names the bench run (``+test=NAME``) or the layout run that
+covers each one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Bin 256 had no sensitivity entry. A pure Nyquist runout with
+       S^-1 of about 470 at bin 0 and gQ = 0.5 grew about 234 times per update
+       until the clamp.
+     - serious
+     - INV entry 0 holds {S of bin 0, S of bin 256, Q of bin 0}; Q256 is a
+       per-actuator register; word 0 {X0, X256} is updated in pair mode.
+     - ``+test=nyquist``: constant, alternating and both, Q0 != Q256
+   * - 2
+     - With N0 = 1 and N1 = 2 frames arrive in timing order with no actuator
+       or shift; ``rst_n`` after 60 beats leaves a frame without an end; a
+       long formatter stall overruns CMPa.
+     - serious
+     - Header beat {actuator, shift, window} with ``fmt_first``, 128 data
+       beats, ``fmt_last``; a frame that finds CMPa unsent is dropped whole,
+       counted and raised on ``irq``.
+     - ``+test=frames``: one actuator, unequal windows, ``rst_n`` mid-frame,
+       ``fmt_ready`` low for 1.5 revolutions
+   * - 3
+     - Writing N = 1 and gain g mid-window of a 16-revolution window gave 16
+       times the gain.
+     - moderate
+     - N, gain, limit and Q256 have an active set loaded at the window start
+       and an update set copied at the window end.
+     - ``+test=windows``: N and gain changed mid-window
+   * - 4
+     - With the bit mask tied high, retuning only Q rewrote every S^-1.
+     - moderate
+     - Register writes to INV write one field under the bit mask; narrow
+       accesses get ERROR.
+     - ``+test=tables``
+   * - 5
+     - The clear after ``rst_n`` zeroed a COR word written by firmware at
+       cycle 10.
+     - moderate
+     - Register access to COR and INV waits until the clear ends; STATUS.CLEAR
+       shows it.
+     - ``+test=tables``: writes to COR0[511] and COR1[0] in the first cycle
+       after ``rst_n``
+   * - 6
+     - After ``hresetn`` alone a stale acknowledge ended a new CTRL write
+       with OKAY without performing it.
+     - serious
+     - Four-phase handshake; the ``clk`` side drops an access not started and
+       completes a started one without ``ack``; the ``hclk`` side waits for
+       ``ack`` low after reset. Minimum reset lengths derived in the
+       specification.
+     - ``+test=reset_hclk``: ``hresetn`` at its minimum in each handshake
+       phase, CTRL write in the first cycle after release
+   * - 7
+     - Lookups every cycle alternating actuators halved the store's share of
+       CORa and the landing grew to about 7,830 cycles.
+     - serious
+     - At most one lookup per actuator in any 8 cycles; register access waits
+       a bounded time.
+     - ``+test=workload``: lookups at the contract rate, ``land_cycles``,
+       and an assertion on faster requests
+   * - 8
+     - A wedge that never gives a PES loaded a stale or power-up sum into
+       every update; a missing wedge 511 stretched the window.
+     - serious
+     - Each ACC word carries a PES count; a count other than N loads as zero
+       and is counted; a revolution ends where the index does not increase.
+     - ``+test=missing``: wedge 77, then 511, dropped every revolution
+   * - 9
+     - B0's frozen table forbade the restructuring and moves that the ECO
+       allows.
+     - moderate
+     - B0 holds logic by equivalence, keeps ports, pins, pin order, outline
+       and clock tree frozen, and lists moved cells.
+     - B0 sign-off configuration (not built yet)
+   * - 10
+     - The centre region (0.368 mm2) was too small for the lanes (about
+       0.60 mm2 at 65%).
+     - serious
+     - The lane region adds a column along the bank stack and a strip under
+       the COR band; regions are sized from the synthesis at 65% or less.
+     - Global placement with the region's density reported; the floorplan
+       check
+   * - 11
+     - The top bank channel's 280 nets had to turn through a 209 um strip
+       already carrying 300 register nets.
+     - serious
+     - AHB, bridge and registers moved to the south-west corner; the lane
+       column runs along the stack so every channel opens into it.
+     - Global route overflow in that strip; the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Shadows loaded at a window start changed N and gain before the
+       finished window's update ran, so that window's sums loaded as zero or
+       were learned with the new gain.
+     - The active set is copied into an update set at the window end and
+       held until that actuator's store has landed.
+     - ``+test=windows``: settings written between the window end and the
+       update
+   * - S2
+     - A wedge missing for a whole window kept its count from an earlier
+       window and loaded a stale sum; power-up contents matched N by chance.
+     - The load writes each ACC word back as zero, and ACC is cleared after
+       ``rst_n``. The load takes 1,024 cycles and the landing about 6,600.
+     - ``+test=missing``
+   * - S3
+     - The window end was seen only at the next wedge 0, one wedge late,
+       which broke the four-wedge bound and the PES hold.
+     - The window ends when wedge 511 of revolution N - 1 is added, with the
+       wrap as fallback; each wedge interface has a two-entry PES queue;
+       landing is measured from the last PES.
+     - ``+test=workload``: ``land_cycles`` from the last PES taken
+   * - S4
+     - A register write to CORa[w] granted between the store's read and
+       write of w was overwritten by the store.
+     - A register access waits until the store's read-modify-writes in
+       flight are written; either order is allowed.
+     - ``+test=collide``
+   * - S5
+     - ``hresetn`` alone cleared the bridge's address and data while the
+       ``clk`` side could still sample them.
+     - The holding registers have no reset and change only when a transfer
+       starts or an access completes.
+     - ``+test=reset_hclk``
+   * - S6
+     - The lookup port could not refuse a request during reset, so a request
+       in the first cycle after ``rst_n`` got no response.
+     - New output ``cor_req_ready``, low while the ``clk`` domain is in
+       reset.
+     - ``+test=reset_clk``
