@@ -277,11 +277,13 @@ Inverse transform
 Store
   For w = 0 to 511, with inc[w] = y[w]: CORa[w] <- sat32(CORa[w] + inc[w]).
 
-With identity settings the chain returns 4 x[w] / 1024 = 4 sum; in general
-inc is four times the 512-point inverse transform of X S g Q. The ranges
-below keep every wrap32 and half exact: loaded values are within 2^29, the
-transforms never grow the complex magnitude, and L < 2^28 bounds the
-inverse split.
+The chain has a gain of four: with S g Q equal to one in every bin, inc[w]
+is 4 sum[w] within rounding (the nearest reachable setting is S = 2.0 with
+gq = 0.5). In general inc is four times the 512-point inverse transform of
+X S g Q. The ranges keep every wrap32 and half exact: loaded values are within
+2^29, a butterfly grows the complex magnitude by at most the twiddle's
+rounding (|W| <= 1 + 4.2e-5), which the margin below 2^31 absorbs, and
+L < 2^28 bounds the inverse split.
 
 The reference model (model/zap_model.py) is bit-exact to these definitions.
 
@@ -351,8 +353,9 @@ Each wedge interface has a two-entry PES queue at its port. ``pesN_ready`` is
 high while the queue has room, the ``clk`` domain is out of reset and the ACC
 clear has ended. The head of the queue is processed as follows.
 
-- While the actuator is disabled (CTRL.EN), PES are taken and dropped, and
-  the window state returns to idle.
+- While the actuator is disabled (CTRL.EN), PES are taken and dropped. A
+  write that clears EN abandons the window in progress at once: its partial
+  sums are cleared from ACCa and no update is raised.
 - The first PES after enabling starts a window at revolution 0, whatever its
   wedge. The active set (N, g, L, Q256) is loaded from the registers.
 - A revolution ends where the wedge index does not increase (w <= previous
@@ -392,10 +395,13 @@ Compressor and frames
 When the store of actuator a has landed, the compressor finds the shift
 s = the smallest value in 0 to 24 for which every new correction c of the
 actuator gives -128 <= (c >> s) <= 127, reads CORa once more and stores the
-byte (c >> s)[7:0] of each wedge in CMPa. It then sends one frame:
+byte (c >> s)[7:0] of each wedge in CMPa. The shift is taken from the values
+that the store wrote, so a register write to CORa between the landing and the
+read pass can give a byte that has wrapped. It then sends one frame:
 
 - a header beat, with ``fmt_first``: {a, 2'b00, s[4:0], 8'h00,
-  window[15:0]}, where window is the WINDOWS count of the window learned;
+  window[15:0]}, where window is the WINDOWS count just after that window
+  ended (1 for the first window after reset);
 - 128 data beats, beat j = {byte 4j+3, byte 4j+2, byte 4j+1, byte 4j}, the last
   with ``fmt_last``.
 
