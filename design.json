@@ -11,6 +11,8 @@
     "rtl/zap_twiddle.sv",
     "rtl/zap_lane.sv",
     "rtl/zap_banks.sv",
+    "rtl/zap_seq_schedule.sv",
+    "rtl/zap_seq_store.sv",
     "rtl/zap_sequencer.sv",
     "rtl/zap_wedge.sv",
     "rtl/zap_correction.sv",
@@ -20,20 +22,48 @@
     "rtl/zap_bridge.sv",
     "rtl/zap_engine.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "zap_tb",
-    "files": ["tb/zap_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/zap_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/zap_model.py",
@@ -44,7 +74,18 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/zap_engine.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": 8.70},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/zap_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 8.7
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
