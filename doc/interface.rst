@@ -186,6 +186,13 @@ Every port is driven by ``sg13g2_buf_4`` and loaded with 15 fF.
 AHB-Lite slave
 --------------
 
+The ``hclk`` domain leaves reset on the second rising edge of ``hclk`` after
+``hresetn`` rises, through its reset synchronizer, and a transfer may start in
+the next cycle. An address phase in the two cycles before that is not seen:
+``hreadyout`` is high in reset, as AHB-Lite requires, so such a transfer ends
+OKAY without effect. The ``clk`` domain likewise leaves reset on the second
+rising edge of ``clk`` after ``rst_n`` rises, and ``cor_req_ready`` rises then.
+
 A transfer is selected when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY. A selected transfer gets an
 ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low and then high)
