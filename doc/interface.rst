@@ -191,7 +191,8 @@ The ``hclk`` domain leaves reset on the second rising edge of ``hclk`` after
 the next cycle. An address phase in the two cycles before that is not seen:
 ``hreadyout`` is high in reset, as AHB-Lite requires, so such a transfer ends
 OKAY without effect. The ``clk`` domain likewise leaves reset on the second
-rising edge of ``clk`` after ``rst_n`` rises, and ``cor_req_ready`` rises then.
+rising edge of ``clk`` after ``rst_n`` rises, and ``cor_req_ready``, a
+register of that domain, rises on the third.
 
 A transfer is selected when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY. A selected transfer gets an
