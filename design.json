@@ -62,7 +62,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=windows",
+      "+test=saturate",
+      "+test=frames",
+      "+test=tables",
+      "+test=nyquist",
+      "+test=missing",
+      "+test=collide"
     ]
   },
   "spec": "doc/spec.rst",
