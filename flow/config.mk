@@ -1,0 +1,62 @@
+ZAP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = 512x32 64x64 256x48 256x16
+
+# DESIGN
+export DESIGN_NAME = zap_engine
+export DESIGN_NICKNAME = zap_engine
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(ZAP_ROOT)/build/synth/zap_engine.v
+export SDC_FILE = $(ZAP_ROOT)/constraints/zap_engine.sdc
+export ZAP_SDC = $(SDC_FILE)
+export ZAP_FLOW = $(ZAP_ROOT)/flow
+export ZAP_REPORTS = $(ZAP_ROOT)/build/flow/reports
+export ZAP_DEFS = $(ZAP_ROOT)/build/flow/defs
+export NUM_CORES = 8
+
+# LIBRARIES
+# Every corner carries the macros' own views, so that repair sees them at both ends.
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
+
+# FLOORPLAN
+# The outline is derived from the synthesized cell area in outline.tcl. Setting
+# FLOORPLAN_HEIGHT freezes it.
+export CORE_UTILIZATION_TARGET = 0.53
+export CORE_ASPECT = 1.5
+export NOTCH_WIDTH_SHARE = 0.40
+export NOTCH_HEIGHT_SHARE = 0.45
+export PRE_FLOORPLAN_TCL = $(ZAP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(ZAP_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(ZAP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(ZAP_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPAIR_TIE_FANOUT = 0
+export REMOVE_ABC_BUFFERS = 0
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(ZAP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(ZAP_FLOW)/regions.tcl
+export LANE_REGION_CELLS = u_sequencer.* u_banks.*
+export LANE_REGION_EXCLUDE = u_sequencer.u_inv* u_banks.u_buf*
+
+# POWER GRID
+export PDN_TCL = $(ZAP_FLOW)/pdn.tcl
+# Pins are placed once the grid stands, so they keep clear of its vias.
+export POST_PDN_TCL = $(ZAP_FLOW)/pins.tcl
+
+# PLACEMENT
+# The lane region is held to 65% with the clock tree and repair still to come, so
+# global placement aims lower.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(ZAP_FLOW)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
