@@ -1,0 +1,53 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# The stock flow runs on the router through OPENROAD_EXE, with the same Tcl.
+ROUTER_EXE := $(shell command -v laypnr)
+ROUTER_RUN = $(ROUTER_EXE) -no_init -threads $(FLOW_THREADS) -exit
+export OPENROAD_EXE := $(ROUTER_EXE)
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# EQUIVALENCE
+# The netlist after global placement against the RTL, with scan_en held at 0 and the
+# scan outputs taken off both, since the RTL ties them low until the chains are stitched.
+EQUIV_DIR := build/equiv
+comma := ,
+EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,512x32 64x64 256x48 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+DROP_SCAN_OUT = import re, sys; text = open(sys.argv[1]).read(); \
+    head = re.search(r"module zap_engine\s*\((.*?)\);", text, re.S); \
+    ports = ", ".join(port.strip() for port in head[1].split(",") if port.strip() != "scan_out"); \
+    text = text[:head.start(1)] + ports + text[head.end(1):]; \
+    open(sys.argv[2], "w").write(re.sub(r"output\s*\[7:0\]\s*scan_out\s*;", "wire [7:0] scan_out;", text))
+
+.PHONY: equiv
+equiv: build/flow/defs/3_3_place_gp.def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top zap_engine $(addprefix --lib ,$(EQUIV_LIBS)) -I rtl --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 -c '$(DROP_SCAN_OUT)' build/flow/defs/3_3_place_gp.v $(EQUIV_DIR)/in/net.v
+	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: zap_engine"; \
+	  echo "verilog_design2_top: zap_engine"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: [in/stages]"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_EXE) --config job.yaml
