@@ -1,0 +1,34 @@
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/zap_engine.toml
+SIGNOFF_CORES := 6
+
+.PHONY: check model-test bench function floorplan-check early help
+
+help:
+	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench      every bench run in both simulators"
+	@echo "make synth | floorplan | place   flow stages into build/"
+
+# MODEL
+model-test:
+	python3 model/test_zap_model.py
+
+# BENCH
+bench:
+	bash tb/run.sh all
+
+# SIGN-OFF FUNCTION GROUPS
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
+
+# EARLY SIGN-OFF OF THE PLACED DESIGN
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/defs/3_3_place_gp.def -j $(SIGNOFF_CORES) --out build/signoff_early
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: place
+	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/defs/3_3_place_gp.def
+
+check: model-test function place equiv early floorplan-check
+	@echo "check: every landing step passed"
