@@ -478,5 +478,85 @@ Floorplan
 The outline is an L. Its bounding box is W by H with W = 1.5 H, and the notch
 at the north-east corner is 0.40 W by 0.45 H, so the L has 0.82 of the box's
 area. The utilization at the floorplan is (scan-inserted standard cells +
-macros) / (L-shaped core area) = 53%. The floorplan scripts and the layout
-record give the sizes derived from the first synthesis.
+macros) / (L-shaped core area) = 53%. The floorplan script derives the outline
+from the synthesized area at every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells from synthesis
+     - 697,998 um2 (48,867 cells, 5,973 flops)
+   * - Scan flops in place of flops
+     - 86,699 um2
+   * - Macros
+     - 920,747 um2
+   * - L core at 53%
+     - 3,217,818 um2
+   * - Bounding box, L / 0.82
+     - 3,924,169 um2
+   * - H = sqrt(box / 1.5), W = 1.5 H
+     - 1,617.84 um, 2,426.88 um (on the row and site grids)
+   * - Notch, 0.40 W by 0.45 H
+     - 970.56 by 729.54 um
+   * - L core area, core 3.84 um (x) and 3.78 um (y) inside the die
+     - 3,193,983 um2, utilization 53.4%
+
+The die is the bounding box of the L. The notch is blocked for cells over its
+full area and for every routing layer from 1 um inside its two inner edges,
+and has no rows; the row right under it is cut too. We keep the bounding box
+as the die because an L-shaped die was not tried through sign-off. The PES and
+lookup pins sit on the notch's inner edges, inside the bounding box.
+
+Macros stay unrotated (R0 or MX), because their supply pins run upright on
+Metal4 and are crossed by Metal5 straps. Their pins lie along one long edge,
+so they are placed in facing pairs around a channel of logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+     - Pins
+   * - West, from 0.17 H to 0.83 H
+     - BUF0 to BUF7 as four facing pairs stacked, each pair's bank ports in its
+       channel
+     -
+   * - Lane region: centre, a column along the bank stack, a strip east under
+       the correction band
+     - lanes, twiddle tables, sequencer; every bank channel opens into it
+     -
+   * - Below the centre, 40 um above the south edge
+     - INV0 and INV1 as a facing pair
+     -
+   * - Arm, east end, next to the notch
+     - ACC0 (R0) and ACC1 (MX), the wedge interfaces between them
+     - PES on the notch's east-facing inner edge
+   * - South-west corner, below 0.17 H
+     - AHB slave, bridge, registers
+     - AHB, ``hclk``, ``hresetn`` and ``irq`` on the west edge
+   * - Band under the notch
+     - COR0 and COR1 with 20 um keep-outs and a gap between them, lookup
+       logic below the gap, store logic below the macros
+     - correction port on the notch's north-facing inner edge, at the gap
+   * - South edge, east of 0.60 W
+     - CMP0 and CMP1 (MX), compressor and stream logic
+     - formatter between CMP0 and CMP1
+   * - South edge, centre
+     -
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, scan pins
+
+The lane region of the plan (0.75 mm2) would hold its 0.55 mm2 of cells at
+74%. It was enlarged to 1.01 mm2 (56% at global placement): the strip runs to
+the east edge and down to the compressor's keep-out, the column up to the top
+of the bank stack. Each SRAM wrapper's read registers are held in a band three
+rows deep along its macro's pin edge, so no logic or wire stretches the
+access path.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
+TopMetal1 straps as the block's supply pins; TopMetal2 stays free. Metal5
+straps cross every macro's supply pins. The static IR drop is at most 2.5% on
+each rail, at the power of the update.
+
+The pin order is written by the floorplan script (``flow/pin_order.txt``).
