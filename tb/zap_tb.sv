@@ -1056,7 +1056,9 @@ module zap_tb;
                 ahb_start[ahb_data_request.id] = hclk_cycle;
                 ahb_rstn_seen[ahb_data_request.id] = rst_n !== 1'b1 || hclk_cycle - rstn_rise_hcycle < 8;
                 ahb_must_error[ahb_data_request.id] = rst_n !== 1'b1 && hclk_cycle - rstn_fall_hcycle >= 6;
-                hwdata <= ahb_data_request.wdata;
+                // A read's data phase carries a pattern, which the slave must ignore.
+                hwdata <= ahb_data_request.write ? ahb_data_request.wdata
+                                                 : {2'b10, ahb_data_request.addr, 2'b01, ahb_data_request.addr};
                 dut_data_phase <= ahb_data_request.select;
                 if (ahb_data_request.select && ahb_data_request.htrans[1] && ahb_data_request.write)
                     cor_write_started(ahb_data_request.addr, ahb_data_request.wdata);

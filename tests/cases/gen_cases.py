@@ -809,6 +809,35 @@ def frames_case():
     case.wait_frames(1)
     case.check_dropped(0, 0)
     case.check_dropped(1, 0)
+
+    # Actuator 0's frame waits behind a stalled frame of actuator 1 while
+    # actuator 1's next store runs, and its header keeps its own shift.
+    case.barrier()
+    case.write(IRQ_STATUS, 0x3F)
+    case.fmt_mode(3)
+    case.release()
+    for revolution in range(2):
+        case.rev(1, profiles[1], 40, gap=2)
+    case.barrier()
+    case.release()
+    case.rev(0, profiles[0], -40, gap=2)
+    for revolution in range(2):
+        case.rev(1, profiles[1], 12000, gap=2)
+    case.pes_reached()
+    case.wait_done(1)
+    case.wait_done(0)
+    case.wait_done(1)
+    case.fmt_mode(1)
+    for revolution in range(2):
+        case.rev(1, profiles[1], 0, gap=2)
+    case.pes_reached()
+    case.wait_frames(0)
+    case.wait_frames(1)
+    case.check_dropped(0, 0)
+    case.check_dropped(1, 1)
+    queued, dropped = case.frames[-3], case.frames[-2]
+    assert queued[0] == 0 and dropped[0] == 1
+    assert (queued[3][0] >> 24) & 0x1F != (dropped[3][0] >> 24) & 0x1F, "the shifts must differ"
     return case
 
 
@@ -1146,6 +1175,13 @@ def reset_hclk():
     case.rev(0, profile, 0, gap=2)
     case.rev(1, profile, 0, gap=2)
     case.pes_reached()
+    # an INV read held by actuator 0's learning update and cut by hresetn
+    # completes without effect, although the next transfer is a write
+    case.wait_clk(1760)
+    case.reset_in_transfer(HRESETN, inv_q(0, 4), 12, 40)
+    case.write(q256(1), 0x8000)
+    case.read(inv_q(0, 4))
+    case.read(inv_s(0, 4))
     for after in range(0, 24, 3):
         case.reset_in_transfer(HRESETN, gain(1), after, 40)
         case.write(CTRL, 3)
