@@ -3,7 +3,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench function floorplan-check early help
+.PHONY: check model-test bench xreset function floorplan-check early help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -18,6 +18,10 @@ model-test:
 bench:
 	bash tb/run.sh all
 
+# FOUR-STATE RESET CHECK
+xreset:
+	bash tools/xreset.sh
+
 # SIGN-OFF FUNCTION GROUPS
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
@@ -30,5 +34,5 @@ early: place
 floorplan-check: place
 	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/defs/3_3_place_gp.def
 
-check: model-test function place equiv early floorplan-check
+check: model-test xreset function place equiv early floorplan-check
 	@echo "check: every landing step passed"
