@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/scan.mk
 
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_CORES := 6
@@ -8,6 +9,7 @@ SIGNOFF_CORES := 6
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every bench run in both simulators"
+	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
 
 # MODEL
@@ -34,5 +36,5 @@ early: place
 floorplan-check: place
 	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/defs/3_3_place_gp.def
 
-check: model-test xreset function place equiv early floorplan-check
+check: model-test xreset function place equiv early floorplan-check scan-flush
 	@echo "check: every landing step passed"
