@@ -4,7 +4,7 @@ include flow/scan.mk
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early help
+.PHONY: check model-test bench xreset function floorplan-check early views signoff help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -38,3 +38,21 @@ floorplan-check: place
 
 check: model-test xreset function place equiv early floorplan-check scan-flush
 	@echo "check: every landing step passed"
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the final database.
+VIEWS_DIR := build/views
+views: $(FLOW_BUILD)/defs/6_final.def
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/zap_engine.gds
+	for corner in slow typ fast; do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) ODB_FILE=$(ORFS_RESULTS)/6_final.odb ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
+	        ZAP_FLOW=$(abspath flow) $(ROUTER_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)
+
+# FULL SIGN-OFF
+# Every stage from the RTL to the GDS, the sign-off command on all of it, and the
+# project's own checks. It runs outside CI.
+signoff: model-test xreset bench final floorplan-check scan-flush views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full

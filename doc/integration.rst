@@ -1,0 +1,83 @@
+ZAP engine integration notes
+============================
+
+These notes are for the team that places ``zap_engine`` in the servo SoC. The
+block's function and ports are in the ZAP learning engine specification and
+the ZAP engine interface specification.
+
+Outline and neighbours
+----------------------
+
+The block is delivered as a rectangle, the bounding box of its L-shaped
+outline (2,426.88 by 1,617.84 um at the floorplan of the first synthesis). The
+north-east notch, 0.40 W by 0.45 H, has no rows and is blocked on every
+routing layer of the block, so the servo demodulator can be placed over it at
+the SoC level. The abstract blocks the notch too; the SoC floorplan must cut
+it out of the block's obstruction before placing the demodulator there, or
+treat the block as the full rectangle.
+
+- PES pins lie on the notch's east-facing inner edge, toward the demodulator.
+- The correction lookup pins lie on the notch's north-facing inner edge, at
+  the gap between COR0 and COR1, toward the servo controller.
+- AHB, ``hclk``, ``hresetn`` and ``irq`` lie on the west edge below 0.17 H.
+- The formatter stream lies on the south edge between CMP0 and CMP1.
+- ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan pins lie on the
+  south edge near its centre.
+
+The pin order, with layer and position, is written by the floorplan script to
+``flow/pin_order.txt``. Signal pins use Metal2 to Metal4 and the block routes
+on Metal1 to Metal5. TopMetal2 is free for the SoC.
+
+Power
+-----
+
+The supplies are VDD and VSS at 1.2 V nominal (1.08 V at the slow corner).
+The block's supply pins are its TopMetal1 straps, which the SoC grid joins
+from TopMetal2. The block's own grid is Metal5 and TopMetal1, with Metal5
+straps over every SRAM's Metal4 supply pins. The block is allowed 2.5% of
+static drop on each rail at the power of the update. This is the block's share
+only: the SoC's drop from its bumps to the TopMetal1 pins comes on top and
+must be budgeted at the SoC level.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``clk``
+     - 8.70 ns for A0, 8.33 ns for B0; 40 ns in scan shift
+   * - ``hclk``
+     - 10.0 ns, asynchronous to ``clk``; 40 ns in scan shift
+   * - ``rst_n``
+     - low for at least 6 ``clk`` and 6 ``hclk`` cycles
+   * - ``hresetn``
+     - low for at least 4 ``clk`` and 4 ``hclk`` cycles; the first AHB
+       transfer may start on the third ``hclk`` edge after release
+   * - ``test_mode``, ``scan_en``
+     - static 0 in functional mode; 1 in scan shift
+
+Port budgets are counted from the mean clock arrival at the block's
+registers, and the block's clock insertion delay (about 2.3 ns for ``clk``
+after routing) must be balanced by the SoC's clock tree, or the budgets lose
+that time. The timing views carry the insertion delay in their arcs.
+
+Hand-off views
+--------------
+
+``make views`` writes, from the final routed database, the GDS, a LEF
+abstract, a Liberty timing model for each corner (each written in a session
+with that corner alone), the netlist, SPEF for each corner and the SDC, under
+``build/views``. These views have not been checked against the SoC's tools.
+
+Scan
+----
+
+There are 8 chains: 0 to 6 on ``clk`` (about 840 flops each), 7 on ``hclk``
+(91 flops). Chain order is by location and is reported in
+``build/flow/reports/scan_chains.txt``. No chain crosses clocks or ends on a
+synchronizer's first stage. The reset synchronizers are bypassed while
+``test_mode`` is 1, so the scan controller must hold ``rst_n`` and
+``hresetn`` high during shift.

@@ -1,0 +1,38 @@
+# HAND-OFF VIEWS AT ONE CORNER
+# Each corner is written in a session of its own, so the fast view never takes the slow
+# corner's delays. The input drivers of the SDC are replaced by ideal ones, because a
+# driving cell would count the slow library's buffer into every arc of the model.
+set corner $::env(CORNER)
+set platform $::env(PLATFORM_DIR)
+set out $::env(VIEWS_DIR)
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] cell_view macro_view
+read_liberty $platform/lib/$cell_view.lib
+foreach macro {512x32 64x64 256x48 256x16} {
+    read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_view.lib
+}
+read_db $::env(ODB_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(ZAP_SDC)
+set_drive 0 [all_inputs]
+source $platform/setRC.tcl
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/zap_engine_$cell_view.spef
+read_spef $out/zap_engine_$cell_view.spef
+
+# TIMING MODEL
+write_timing_model -library_name zap_engine_$corner $out/zap_engine_$cell_view.lib
+
+# CORNER-FREE VIEWS
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/zap_engine.lef
+    write_verilog $out/zap_engine.v
+    write_sdc $out/zap_engine.sdc
+}
