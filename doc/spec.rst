@@ -282,7 +282,7 @@ is 4 sum[w] within rounding (the nearest reachable setting is S = 2.0 with
 gq = 0.5). In general inc is four times the 512-point inverse transform of
 X S g Q. The ranges keep every wrap32 and half exact: loaded values are within
 2^29, a butterfly grows the complex magnitude by at most the twiddle's
-rounding (|W| <= 1 + 4.2e-5), which the margin below 2^31 absorbs, and
+rounding (the magnitude of W is at most 1 + 4.2e-5), which the margin below 2^31 absorbs, and
 L < 2^28 bounds the inverse split.
 
 The reference model (model/zap_model.py) is bit-exact to these definitions.

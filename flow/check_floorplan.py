@@ -345,7 +345,8 @@ class Checker:
                 following = []
                 for each in nets:
                     for inst, pin in loads.get(each, []):
-                        if pin == "SCD" or inst == "PIN":
+                        # The chain's own scan input port sits on its first net too.
+                        if pin == "SCD" or inst == "PIN" and not pin.startswith("scan_in"):
                             targets.append((inst, pin))
                         elif pin == "A" and components[inst]["master"].startswith("sg13g2_buf") and "X" in pins_of[inst]:
                             following.append(pins_of[inst]["X"])

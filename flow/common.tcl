@@ -128,20 +128,21 @@ proc macro_plan {} {
     dict set plan COR0 [list RM_IHPSG13_1P_512x32_c2_bm_bist *u_correction*u_cor0*u_macro* $cor0_x $cor_y R0]
     dict set plan COR1 [list RM_IHPSG13_1P_512x32_c2_bm_bist *u_correction*u_cor1*u_macro* $cor1_x $cor_y R0]
 
-    # Sensitivity tables as a facing pair below the centre. They sit low, 40 um above the
-    # south pins, so that the lowest bank channel opens above INV0 and not against it.
+    # Sensitivity tables stacked below the centre, both with their pins to the north: INV0
+    # faces the lane region, INV1 a channel of its own. They sit low, 40 um above the south
+    # pins, so that the lowest bank channel opens above INV0 and not against it.
     lassign [macro_size RM_IHPSG13_1P_256x48_c2_bm_bist] inv_width inv_height
-    set inv_channel 30.24
-    set inv_x [snap [expr {0.475 * $width - $inv_width / 2}] [site_width]]
+    set inv_channel 45.36
+    set inv_x [snap [expr {0.50 * $width - $inv_width / 2}] [site_width]]
     set inv1_y [snap [expr {$core_y0 + 40.0}] [row_height]]
     set inv0_y [snap [expr {$inv1_y + $inv_height + $inv_channel}] [row_height]]
-    dict set plan INV0 [list RM_IHPSG13_1P_256x48_c2_bm_bist *u_sequencer*u_inv0*u_macro* $inv_x $inv0_y R0]
+    dict set plan INV0 [list RM_IHPSG13_1P_256x48_c2_bm_bist *u_sequencer*u_inv0*u_macro* $inv_x $inv0_y MX]
     dict set plan INV1 [list RM_IHPSG13_1P_256x48_c2_bm_bist *u_sequencer*u_inv1*u_macro* $inv_x $inv1_y MX]
 
     # Compressor buffers on the south edge east of 0.60 W, the formatter pins between.
     set cmp_width [lindex [macro_size RM_IHPSG13_1P_256x16_c2_bm_bist] 0]
     set cmp_gap 110.4
-    set cmp_centre [expr {0.75 * $width}]
+    set cmp_centre [expr {0.775 * $width}]
     set cmp0_x [snap [expr {max(0.60 * $width + [keep_out], $cmp_centre - $cmp_gap / 2 - $cmp_width)}] [site_width]]
     set cmp1_x [snap [expr {$cmp0_x + $cmp_width + $cmp_gap}] [site_width]]
     dict set plan CMP0 [list RM_IHPSG13_1P_256x16_c2_bm_bist *u_compress*u_cmp0*u_macro* $cmp0_x $core_y0 MX]
@@ -200,4 +201,83 @@ proc macro_channels {} {
         lappend channels [list $x0 [expr {$lower_y + $macro_height}] $x1 $upper_y [expr {$mouth eq "east" ? $x1 : $x0}]]
     }
     return $channels
+}
+
+# CHANNEL INTERIORS
+# The soft blockages that regions.tcl lays between the pin bands of facing macros.
+proc channel_interiors {} {
+    set boxes {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
+# A buffer, inverter or delay cell that a repair left in a channel interior is moved to
+# the middle of the pins of its nets, unless one of those pins lies in that channel or its
+# pin bands on a cell that stays (a macro pin facing the channel, a read flop, a tie). The
+# caller legalizes.
+proc clear_channels {} {
+    set block [ord::get_db_block]
+    set reach [to_dbu [expr {[pin_band] + 2 * [row_height]}]]
+    set moved 0
+    foreach box [channel_interiors] {
+        lassign $box x0 y0 x1 y1
+        set channel [list $x0 [expr {$y0 - $reach}] $x1 [expr {$y1 + $reach}]]
+        set candidates [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set bbox [$inst getBBox]
+            if {[inside [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}] $box]} {
+                dict set candidates [$inst getName] $inst
+            }
+        }
+        dict for {name inst} $candidates {
+            set xs {}
+            set ys {}
+            set anchored 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} {
+                        continue
+                    }
+                    lassign [$other getAvgXY] found x y
+                    if {!$found} {
+                        lassign [$other_inst getLocation] x y
+                    }
+                    if {![dict exists $candidates [$other_inst getName]] && [inside $x $y $channel]} {
+                        set anchored 1
+                    }
+                    lappend xs $x
+                    lappend ys $y
+                }
+                if {[llength [$net getBTerms]]} {
+                    set anchored 1
+                }
+            }
+            if {$anchored || ![llength $xs]} {
+                continue
+            }
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            incr moved
+        }
+    }
+    puts "clear_channels: $moved buffers moved out of channel interiors"
+    return $moved
 }

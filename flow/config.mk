@@ -58,5 +58,23 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ZAP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(ZAP_FLOW)/resize.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the hook, once the
+# constraints have been read again on the tree. The tree builder spaces the root's buffers
+# itself, so CTS_BUF_DISTANCE stays unset (see tools/README.rst).
+export CTS_CLUSTER_SIZE = 8
+# CTS_ARGS replaces the flow's own arguments, so the cluster size is repeated in it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZAP_FLOW)/cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ZAP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZAP_FLOW)/global_route_end.tcl
+export POST_DETAIL_ROUTE_TCL = $(ZAP_FLOW)/route_eco.tcl
+# Plain fill cells only, since decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -12,7 +12,8 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/base
 ORFS_RUN = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS)
 KIT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-REPORT_ENV = $(KIT_ENV) ZAP_FLOW=$(abspath flow) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_MODE=func
+REPORT_ENV = $(KIT_ENV) ZAP_FLOW=$(abspath flow) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_MODE=func \
+    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_CLK_PERIOD ?= 8.33
@@ -27,7 +28,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place resize cts grt route final layout-picture FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -77,6 +78,96 @@ $(FLOW_BUILD)/defs/3_3_place_gp.def: $(FLOW_BUILD)/place.stamp
 	done
 
 place: $(FLOW_BUILD)/defs/3_3_place_gp.def
+
+# STAGE DEFS AND REPORTS
+# The router's database is read only by the router, so each stage leaves a DEF as well.
+write_stage_def = $(KIT_ENV) ODB_FILE=$(ORFS_RESULTS)/$(1).odb DEF_FILE=$(FLOW_BUILD)/defs/$(1).def \
+    $(ROUTER_RUN) flow/write_def.tcl > $(FLOW_BUILD)/reports/$(1)_def.log 2>&1
+
+# Setup at the slow corner and hold at the fast one, at each period, on the given parasitics.
+define report_stage
+	for period in $(PLACE_PERIODS); do for corner in slow fast; do \
+	    $(REPORT_ENV) CLK_PERIOD=$$period CORNER=$$corner PARASITICS=$(2) ODB_FILE=$(ORFS_RESULTS)/$(1).odb \
+	        GUIDE_FILE=$(ORFS_RESULTS)/route.guide \
+	        REPORT=$(FLOW_BUILD)/reports/$(1)_$${period}_$$corner.txt \
+	        $(ROUTER_RUN) flow/report_stage.tcl > $(FLOW_BUILD)/reports/$(1)_$${period}_$$corner.log 2>&1 || exit 1; \
+	    cat $(FLOW_BUILD)/reports/$(1)_$${period}_$$corner.txt; \
+	done; done
+endef
+
+# REPAIR AND DETAILED PLACEMENT
+RESIZE_INPUTS = $(PLACE_INPUTS) $(FLOW_BUILD)/defs/3_3_place_gp.def flow/resize.tcl
+$(FLOW_BUILD)/resize.stamp: $(FLOW_BUILD)/defs/3_3_place_gp.def FORCE
+	$(call content_stamp,$(RESIZE_INPUTS),)
+
+$(FLOW_BUILD)/defs/3_5_place_dp.def: $(FLOW_BUILD)/resize.stamp
+	rm -f $@ $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
+	$(ORFS_RUN) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_stage_def,3_5_place_dp)
+
+resize: $(FLOW_BUILD)/defs/3_5_place_dp.def
+
+# CLOCK TREE
+CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/defs/3_5_place_dp.def FORCE
+	$(call content_stamp,$(CTS_INPUTS),)
+
+$(FLOW_BUILD)/defs/4_1_cts.def: $(FLOW_BUILD)/cts.stamp
+	rm -f $@ $(ORFS_RESULTS)/4_*
+	$(ORFS_RUN) do-4_1_cts do-4_cts
+	$(call report_stage,4_cts,placement)
+
+cts: $(FLOW_BUILD)/defs/4_1_cts.def
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(CTS_INPUTS) $(FLOW_BUILD)/defs/4_1_cts.def flow/global_route.tcl flow/global_route_end.tcl
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/defs/4_1_cts.def FORCE
+	$(call content_stamp,$(GRT_INPUTS),)
+
+$(FLOW_BUILD)/defs/5_1_grt.def: $(FLOW_BUILD)/grt.stamp
+	rm -f $@ $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	$(ORFS_RUN) do-5_1_grt
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/zap_engine/base/congestion.rpt $(FLOW_BUILD)/reports/5_1_grt_congestion.rpt
+	grep -A10 "Final congestion report" $(ORFS_WORK)/logs/ihp-sg13g2/zap_engine/base/5_1_grt.log | tail -n +1
+	$(call write_stage_def,5_1_grt)
+	$(call report_stage,5_1_grt,global_routing)
+
+grt: $(FLOW_BUILD)/defs/5_1_grt.def
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/defs/5_1_grt.def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),)
+
+$(FLOW_BUILD)/defs/5_3_fillcell.def: $(FLOW_BUILD)/route.stamp
+	rm -f $@ $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_stage_def,5_2_route)
+	$(call write_stage_def,5_3_fillcell)
+
+route: $(FLOW_BUILD)/defs/5_3_fillcell.def
+
+# FINAL DATABASE, GDS AND PICTURE
+# The GDS merges the kit's cells and the SRAMs' own layouts into the routed DEF.
+FINAL_INPUTS = $(ROUTE_INPUTS) $(FLOW_BUILD)/defs/5_3_fillcell.def
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/defs/5_3_fillcell.def FORCE
+	$(call content_stamp,$(FINAL_INPUTS),)
+
+$(FLOW_BUILD)/defs/6_final.def: $(FLOW_BUILD)/final.stamp
+	rm -f $@ $(FLOW_BUILD)/6_final.gds $(ORFS_RESULTS)/6_*
+	$(ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_RUN) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
+	$(call report_stage,6_final,extraction)
+
+final: $(FLOW_BUILD)/defs/6_final.def
+
+# The picture of the routed layout in doc/ is generated by flow/picture.py.
+doc/layout.png: $(FLOW_BUILD)/defs/6_final.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd png=$@ -rd size=900x620
+
+layout-picture: doc/layout.png
 
 # PICTURE
 .PHONY: place-picture

@@ -1,4 +1,4 @@
-"""Draw a stage's DEF as a PNG in KLayout: klayout -zz -r flow/picture.py -rd def_file=X.def -rd png=X.png"""
+"""Draw a stage's DEF as a PNG in KLayout: klayout -zz -r flow/picture.py -rd def_file=X.def -rd png=X.png [-rd size=WxH]"""
 
 import os
 
@@ -18,4 +18,5 @@ view.load_layout(def_file, options, "")  # noqa: F821 (given by -rd)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(png, 1600, 1100)  # noqa: F821 (given by -rd)
+width, height = (int(value) for value in globals().get("size", "1600x1100").split("x"))
+view.save_image(png, width, height)  # noqa: F821 (given by -rd)

@@ -14,6 +14,32 @@ foreach blockage [$block getBlockages] {
 }
 puts "regions: $soft soft blockages of the macro step removed"
 
+# CHANNEL INTERIORS
+# The channels of the bank pairs and of INV1 open at one end only, and their wires need
+# all of it. Soft blockages between the pin bands keep global placement out of them and
+# leave the read flops their bands. Hard ones pushed the macros' tie cells out of the
+# channels, and 1,159 tie nets then ran over 200 um. Repairs and legalizing do not heed
+# soft blockages, so each repair stage moves its buffers out again (clear_channels in
+# common.tcl). The wedge channel holds the PES intake.
+set plan [macro_plan]
+foreach channel [lrange [macro_channels] 0 4] pair {{BUF4 BUF0} {BUF5 BUF1} {BUF6 BUF2} {BUF7 BUF3} {INV1 INV0}} {
+    lassign $channel x0 y0 x1 y1
+    lassign $pair lower upper
+    if {[lindex [dict get $plan $lower] 4] eq "MX"} {
+        set y0 [expr {$y0 + 2.0 + [row_height] / 2 + [pin_band]}]
+    }
+    if {[lindex [dict get $plan $upper] 4] eq "R0"} {
+        set y1 [expr {$y1 - 2.0 - [pin_band]}]
+    }
+    set y0 [snap $y0 [row_height]]
+    set y1 [snap_down $y1 [row_height]]
+    if {$y1 > $y0} {
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+        $blockage setSoft
+        puts [format "regions: channel %s-%s kept clear from %.2f to %.2f um" $lower $upper $y0 $y1]
+    }
+}
+
 # GROUPS OF CELLS
 # The flat netlist names registers but no gate by its module. A gate joins a group of
 # registers when every load that it drives belongs to the group already, working back

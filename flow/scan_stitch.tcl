@@ -217,11 +217,30 @@ proc bterm_net {bterm} {
     return $net
 }
 
+# A scan input that the RTL leaves unread has no port buffer, so it gets one at its pin.
+proc scan_input_net {index} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set port_net [bterm_net $bterm]
+    set net [net_after_buffers $port_net]
+    if {$net ne $port_net} {
+        return $net
+    }
+    set buffer [odb::dbInst_create $block $::scan_buffer scan_in_buffer_$index]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set net [odb::dbNet_create $block scan_in_net_$index]
+    [$buffer findITerm X] connect $net
+    return $net
+}
+
 # STITCH
 set report {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
-    set previous [net_after_buffers [bterm_net [$block findBTerm "scan_in\[$index\]"]]]
+    set previous [scan_input_net $index]
     foreach inst $chain {
         [$inst findITerm SCD] connect $previous
         set previous [iterm_net [$inst findITerm Q]]
@@ -234,7 +253,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
-    set out_net [odb::dbNet_create $block scan_out_buffer_$index]
+    set out_net [odb::dbNet_create $block scan_out_net_$index]
     [$buffer findITerm X] connect $out_net
 
     lassign [output_sink [$block findBTerm "scan_out\[$index\]"]] sink tied tie
@@ -277,7 +296,7 @@ proc buffer_level {items} {
         set buffer [odb::dbInst_create $block $::scan_buffer $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block scan_en_net_$::scan_tree_count]
         [$buffer findITerm X] connect $net
         foreach item $group {
             [lindex $item 2] connect $net

@@ -1,0 +1,2 @@
+source $::env(ZAP_FLOW)/common.tcl
+clear_channels
