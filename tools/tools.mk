@@ -9,6 +9,15 @@ ROUTER_EXE := $(shell command -v laypnr)
 ROUTER_RUN = $(ROUTER_EXE) -no_init -threads $(FLOW_THREADS) -exit
 export OPENROAD_EXE := $(ROUTER_EXE)
 
+# CLOCK TREE
+# The tree builder spends skew on data paths unless told otherwise. A limit of 0 asks for
+# a balanced tree: 0.74 ns of skew at clk against 1.25 ns with a limit of 0.3 ns, whose
+# lane gates' branches came out 0.8 ns late. A buffer distance (-distance_between_buffers
+# 160) made the tree 29 to 38 levels deep, so none is given. The leaves keep the builder's
+# own aim of 84 ps: with -max_slew 0.15, 703 clock pins came out over 150 ps at the
+# typical corner.
+export CTS_TOOL_ARGS = -max_skew 0
+
 # SIMULATION AND EQUIVALENCE
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
