@@ -97,15 +97,17 @@ First review
      - serious
      - The lane region adds a column along the bank stack and a strip under
        the COR band; regions are sized from the synthesis at 65% or less.
-     - Global placement with the region's density reported; the floorplan
-       check
+     - Global placement: the region enlarged to 1.01 mm2 reads 56.1% (runs
+       record 003); the floorplan check holds it at 65% in CI
    * - 11
      - The top bank channel's 280 nets had to turn through a 209 um strip
        already carrying 300 register nets.
      - serious
      - AHB, bridge and registers moved to the south-west corner; the lane
        column runs along the stack so every channel opens into it.
-     - Global route overflow in that strip; the floorplan check
+     - The floorplan check holds every bank channel open into the lane
+       region. Global route (runs record 011) shows no physical overflow; its
+       worst area moved to the INV channel and was cured by turning INV0
 
 Second review
 -------------

@@ -527,8 +527,10 @@ so they are placed in facing pairs around a channel of logic.
        the correction band
      - lanes, twiddle tables, sequencer; every bank channel opens into it
      -
-   * - Below the centre, 40 um above the south edge
-     - INV0 and INV1 as a facing pair
+   * - Below the centre, centred at 0.50 W, 40 um above the south edge
+     - INV0 (MX) with its pins toward the lane region, INV1 below it with a
+       channel of its own (45.36 um); the plan's facing pair could not carry
+       its 581 nets out of a 30 um channel
      -
    * - Arm, east end, next to the notch
      - ACC0 (R0) and ACC1 (MX), the wedge interfaces between them
@@ -540,7 +542,7 @@ so they are placed in facing pairs around a channel of logic.
      - COR0 and COR1 with 20 um keep-outs and a gap between them, lookup
        logic below the gap, store logic below the macros
      - correction port on the notch's north-facing inner edge, at the gap
-   * - South edge, east of 0.60 W
+   * - South edge, CMP pair centred at 0.775 W
      - CMP0 and CMP1 (MX), compressor and stream logic
      - formatter between CMP0 and CMP1
    * - South edge, centre
@@ -555,8 +557,38 @@ rows deep along its macro's pin edge, so no logic or wire stretches the
 access path.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
-TopMetal1 straps as the block's supply pins; TopMetal2 stays free. Metal5
-straps cross every macro's supply pins. The static IR drop is at most 2.5% on
-each rail, at the power of the update.
+TopMetal1 straps as the block's supply pins; TopMetal2 stays free.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - 0.44
+     - row (3.78)
+     - rails
+   * - Metal5
+     - 2.0
+     - 75.6, between two rails
+     - core straps
+   * - Metal5 over SRAMs
+     - 1.8
+     - 20.0
+     - crosses every SRAM's Metal4 supply pins
+   * - TopMetal1
+     - 2.2
+     - 75.6
+     - straps and block supply pins
+
+The drop is set by the Metal1 rails between two TopMetal1 straps, because the
+straps are the pins. A rail segment of 75.6 um at 0.135 ohm a square and
+0.44 um has 23 ohm; at the workload's 39 mW spread over 3.2 mm2 a segment
+carries about 3 uA, fed from both ends, so the rails add well under 1 mV and
+the vias most of the rest. The whole run measured 0.19% (2.2 mV) of static
+drop against the 2.5% limit, which leaves the SoC's own share of the budget
+to its grid above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).

@@ -33,3 +33,5 @@ macros, and failed placement (26 cells off their regions), slack (setup -0.121 n
 -0.256 ns), electrical (55 slews, 52 loads) and clocks (port skew 0.735 ns, 25 clock
 pins over 150 ps). The rows are in signoff/pending. Unchecked: drc, lvs, power, ir,
 gatesim, equiv, rtl, structure and the other groups of a whole run.
+
+A whole sign-off run was made afterwards on this database (record 015).

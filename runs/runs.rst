@@ -79,3 +79,30 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      -
+   * - 011 global route, INV0 turned, channels blocked
+     - global route
+     -
+     -
+     -
+     -
+     - 2.8% of the die over the adjusted capacity, none over the physical
+     -
+     -
+   * - 014 routed database
+     - detailed route
+     - +0.152 (nominal extraction)
+     - 0
+     - -0.218
+     - -0.121 (fast)
+     - none
+     - 0 router violations
+     - 1,828,210
+   * - 015 whole sign-off run
+     - sign-off
+     - -0.121
+     - -0.121
+     -
+     - -0.256 (slow)
+     -
+     - 1 (NW.b1)
+     - cells 907,460
