@@ -46,7 +46,7 @@ views: $(FLOW_BUILD)/defs/6_final.def
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/zap_engine.gds
 	for corner in slow typ fast; do \
-	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) ODB_FILE=$(ORFS_RESULTS)/6_final.odb ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
+	    CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram VIEWS_DIR=$(VIEWS_DIR) ODB_FILE=$(ORFS_RESULTS)/6_final.odb ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
 	        ZAP_FLOW=$(abspath flow) $(ROUTER_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR)
