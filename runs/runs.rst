@@ -34,6 +34,15 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      - 1,618,480
+   * - 003 lane region at the plan's size
+     - floorplan estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0.55 mm2 of lane cells in 0.75 mm2 (74%)
    * - 004 INV at 0.25 H, trial repair
      - global placement
      - -0.95
@@ -79,6 +88,24 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      -
+   * - 009 mutant survivors, two draws
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 010 clock tree trials
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - skew 0.74 to 1.91 ns over seven trees
    * - 011 global route, INV0 turned, channels blocked
      - global route
      -
@@ -87,6 +114,24 @@ corner on the main clock; the stage says which parasitics.
      -
      - 2.8% of the die over the adjusted capacity, none over the physical
      -
+     -
+   * - 012 buffers in channels (failed: -2.16 ns before the fix)
+     - global route
+     - -2.16
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 013 repair on routed wires (failed, taken out)
+     - detailed route
+     - +0.20 once (sign-off)
+     -
+     -
+     - 434 hold cells added
+     -
+     - 416 markers, then shorts
      -
    * - 014 routed database
      - detailed route
