@@ -17,6 +17,13 @@ export OPENROAD_EXE := $(ROUTER_EXE)
 # own aim of 84 ps: with -max_slew 0.15, 703 clock pins came out over 150 ps at the
 # typical corner.
 export CTS_TOOL_ARGS = -max_skew 0
+# The branches behind clock gates are built first (flow/cts_gated.tcl), balanced without
+# regard to the data paths: 0.64 ns of skew against 0.72 ns when they spend skew on them.
+export CTS_GATED_TOOL_ARGS = -no_timing
+
+# ROUTED REPAIR
+# The router's own repair on extracted wires, sourced by flow/route_eco.tcl.
+export ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
 
 # SIMULATION AND EQUIVALENCE
 SIM_EXE := poppy
