@@ -511,7 +511,11 @@ lookup pins sit on the notch's inner edges, inside the bounding box.
 
 Macros stay unrotated (R0 or MX), because their supply pins run upright on
 Metal4 and are crossed by Metal5 straps. Their pins lie along one long edge,
-so they are placed in facing pairs around a channel of logic.
+so they are placed in facing pairs around a channel of logic. The first row
+above an MX macro must be of N orientation. A flipped row puts its NWell 2 um
+from the macro's edge and leaves PWell narrower than the kit's 1.8 um (rule
+NW.b1), so INV1 is set one row lower where needed and its channel grows by a
+row.
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +531,10 @@ so they are placed in facing pairs around a channel of logic.
        the correction band
      - lanes, twiddle tables, sequencer; every bank channel opens into it
      -
-   * - Below the centre, centred at 0.50 W, 40 um above the south edge
+   * - Below the centre, centred at 0.50 W, about 40 um above the south edge
      - INV0 (MX) with its pins toward the lane region, INV1 below it with a
-       channel of its own (45.36 um); the plan's facing pair could not carry
-       its 581 nets out of a 30 um channel
+       channel of its own (at least 45.36 um); the plan's facing pair could
+       not carry its 581 nets out of a 30 um channel
      -
    * - Arm, east end, next to the notch
      - ACC0 (R0) and ACC1 (MX), the wedge interfaces between them
@@ -552,7 +556,8 @@ so they are placed in facing pairs around a channel of logic.
 The lane region of the plan (0.75 mm2) would hold its 0.55 mm2 of cells at
 74%. It was enlarged to 1.01 mm2 (56% at global placement): the strip runs to
 the east edge and down to the compressor's keep-out, the column up to the top
-of the bank stack. Each SRAM wrapper's read registers are held in a band three
+of the bank stack. The strip starts 20 um east of the INV pair, so that it
+does not overlap INV0's pin band. Each SRAM wrapper's read registers are held in a band three
 rows deep along its macro's pin edge, so no logic or wire stretches the
 access path.
 

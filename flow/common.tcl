@@ -134,8 +134,8 @@ proc macro_plan {} {
     lassign [macro_size RM_IHPSG13_1P_256x48_c2_bm_bist] inv_width inv_height
     set inv_channel 45.36
     set inv_x [snap [expr {0.50 * $width - $inv_width / 2}] [site_width]]
-    set inv1_y [snap [expr {$core_y0 + 40.0}] [row_height]]
-    set inv0_y [snap [expr {$inv1_y + $inv_height + $inv_channel}] [row_height]]
+    set inv0_y [snap [expr {$core_y0 + 40.0 + $inv_height + $inv_channel}] [row_height]]
+    set inv1_y [row_below_facing_edge [expr {$inv0_y - $inv_channel - $inv_height}] $inv_height]
     dict set plan INV0 [list RM_IHPSG13_1P_256x48_c2_bm_bist *u_sequencer*u_inv0*u_macro* $inv_x $inv0_y MX]
     dict set plan INV1 [list RM_IHPSG13_1P_256x48_c2_bm_bist *u_sequencer*u_inv1*u_macro* $inv_x $inv1_y MX]
 
@@ -151,6 +151,24 @@ proc macro_plan {} {
 }
 
 proc keep_out {} { return 20.0 }
+
+# The macro placer's halo in x and y, which MACRO_PLACE_HALO repeats in flow/config.mk.
+# Later stages read it here, since the flow passes that variable to the floorplan only.
+proc macro_halo {} { list 2.0 2.0 }
+
+# The lowest y at or below the given one at which an MX macro's top edge faces a row of
+# N orientation. A flipped row there would put its NWell 2 um from the macro's own and
+# leave PWell narrower than the kit's rule NW.b1 allows (1.8 um).
+proc row_below_facing_edge {y macro_height} {
+    set core_y0 [lindex [core_box] 1]
+    set y [snap_down $y [row_height]]
+    set halo [lindex [macro_halo] 1]
+    set first_row [expr {int(ceil(($y + $macro_height + $halo - $core_y0) / [row_height] - 1e-6))}]
+    if {$first_row % 2} {
+        set y [expr {$y - [row_height]}]
+    }
+    return $y
+}
 
 # The band along a macro's pin edge that holds its wrapper's read flops.
 proc pin_band {} { expr {3 * [row_height]} }
@@ -182,7 +200,11 @@ proc lane_region_boxes {} {
     set centre [list $x0 $centre_bottom $x1 $centre_top]
     lassign [share_box 0.35 0.65 0.42 0.80] x0 y0 x1
     set column [list $x0 $centre_top $x1 $column_top]
+    # The strip starts east of the INV pair's keep-out, so that it does not overlap the
+    # INV pin bands, which are regions of their own.
+    set inv_right [expr {[lindex [dict get $plan INV0] 2] + [lindex [macro_size [lindex [dict get $plan INV0] 0]] 0]}]
     lassign [share_box 0.60 0.12 0.85 0.43] x0
+    set x0 [expr {max($x0, [snap [expr {$inv_right + [keep_out]}] [site_width]])}]
     set strip [list $x0 $strip_bottom $core_x1 $strip_top]
     list $centre $column $strip
 }

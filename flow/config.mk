@@ -41,6 +41,7 @@ export REMOVE_ABC_BUFFERS = 0
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(ZAP_FLOW)/macro_place.tcl
+# As macro_halo in flow/common.tcl.
 export MACRO_PLACE_HALO = 2 2
 export POST_MACRO_PLACE_TCL = $(ZAP_FLOW)/regions.tcl
 export LANE_REGION_CELLS = u_sequencer.* u_banks.*
@@ -70,6 +71,7 @@ export CTS_CLUSTER_SIZE = 8
 # CTS_ARGS replaces the flow's own arguments, so the cluster size is repeated in it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ZAP_FLOW)/cts_gated.tcl
 export POST_CTS_TCL = $(ZAP_FLOW)/cts.tcl
 
 # ROUTING

@@ -108,7 +108,7 @@ $(FLOW_BUILD)/defs/3_5_place_dp.def: $(FLOW_BUILD)/resize.stamp
 resize: $(FLOW_BUILD)/defs/3_5_place_dp.def
 
 # CLOCK TREE
-CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl
+CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl flow/cts_gated.tcl
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/defs/3_5_place_dp.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),)
 
@@ -135,7 +135,7 @@ $(FLOW_BUILD)/defs/5_1_grt.def: $(FLOW_BUILD)/grt.stamp
 grt: $(FLOW_BUILD)/defs/5_1_grt.def
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl
+ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl tools/routed_repair.tcl
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/defs/5_1_grt.def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),)
 

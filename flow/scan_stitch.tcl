@@ -162,18 +162,40 @@ set chains [cut [chain_order [dict get $flops clk] $band] 7]
 lappend chains [chain_order [dict get $flops hclk] $band]
 
 # A chain must not end on a synchronizer's first stage, whose input is asynchronous.
+# Its first and last flops are also taken from the ungated clock, since they are port
+# registers and the gated branches of the tree arrive later than the rest.
 proc first_stage {inst} {
     string match *u_sync*stage1* [$inst getName]
 }
+
+proc gated {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}
+}
+
+proc fit_end {inst} {
+    expr {![first_stage $inst] && ![gated $inst]}
+}
+
+proc fit_start {inst} {
+    expr {![gated $inst]}
+}
+
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
     set last [expr {[llength $chain] - 1}]
-    for {set other $last} {$other >= 0 && [first_stage [lindex $chain $other]]} {incr other -1} {}
+    for {set other $last} {$other >= 0 && ![fit_end [lindex $chain $other]]} {incr other -1} {}
     if {$other < 0} {
-        error "scan_stitch.tcl: chain $index holds only first synchronizer stages"
+        error "scan_stitch.tcl: chain $index has no flop to end on"
     }
     set moved [lindex $chain $other]
     set chain [linsert [lreplace $chain $other $other] end $moved]
+    for {set other 0} {$other < $last && ![fit_start [lindex $chain $other]]} {incr other} {}
+    if {$other == $last} {
+        error "scan_stitch.tcl: chain $index has no flop to start on"
+    }
+    set moved [lindex $chain $other]
+    set chain [linsert [lreplace $chain $other $other] 0 $moved]
     lset chains $index $chain
 }
 
@@ -224,6 +246,7 @@ proc scan_input_net {index} {
     set port_net [bterm_net $bterm]
     set net [net_after_buffers $port_net]
     if {$net ne $port_net} {
+        lappend ::port_buffers [[driver_of $net] getInst]
         return $net
     }
     set buffer [odb::dbInst_create $block $::scan_buffer scan_in_buffer_$index]
@@ -233,11 +256,13 @@ proc scan_input_net {index} {
     [$buffer findITerm A] connect $port_net
     set net [odb::dbNet_create $block scan_in_net_$index]
     [$buffer findITerm X] connect $net
+    lappend ::port_buffers $buffer
     return $net
 }
 
 # STITCH
 set report {}
+set ::port_buffers {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
     set previous [scan_input_net $index]
@@ -255,6 +280,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     [$buffer findITerm A] connect $previous
     set out_net [odb::dbNet_create $block scan_out_net_$index]
     [$buffer findITerm X] connect $out_net
+    lappend ::port_buffers $buffer
 
     lassign [output_sink [$block findBTerm "scan_out\[$index\]"]] sink tied tie
     $sink disconnect
@@ -268,6 +294,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set clock [expr {$index < 7 ? "clk" : "hclk"}]
     lappend report [format "chain %d %-4s %5d flops  first %s  last %s" $index $clock [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+
+# The scan port buffers are kept from the repairs, which once removed one as a setup fix.
+foreach buffer $::port_buffers {
+    $buffer setDoNotTouch 1
 }
 
 # SCAN ENABLE TREE
