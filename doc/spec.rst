@@ -597,3 +597,35 @@ drop against the 2.5% limit, which leaves the SoC's own share of the budget
 to its grid above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).
+
+RTL freeze
+----------
+
+We froze the RTL once the routed A0 database met setup, hold, slew, load,
+clock and placement limits in sign-off (runs record 017). The frozen RTL is
+the content of ``rtl/`` as last changed in commit 6e8f880. From here on an RTL
+change needs a reason from a report, a review or a failing test, and CI
+measures coverage at every landing. B0 is made from this netlist by timing ECO
+on the routed A0 database.
+
+The outline and pins are frozen with it. ``FLOORPLAN_HEIGHT`` in the flow
+settings holds H at the value that the first synthesis gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Die, the bounding box of the L
+     - 2,426.88 by 1,617.84 um, 3,926,303.5 um2
+   * - Notch at the north-east corner
+     - 970.56 by 729.54 um
+   * - Corners of the L, in um
+     - (0, 0), (2426.88, 0), (2426.88, 888.30), (1456.32, 888.30),
+       (1456.32, 1617.84), (0, 1617.84)
+   * - Core
+     - 3.84 um (x) and 3.78 um (y) inside the die, 3,193,983 um2 in the L
+   * - Pins
+     - 246, in ``flow/pin_order.txt`` (edge, port, layer and centre): 91 on
+       the west edge, 54 on the notch's east-facing edge, 45 on its
+       north-facing edge, 36 for the formatter and 20 at the south centre

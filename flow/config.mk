@@ -25,7 +25,8 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/RM_IHPSG1
 
 # FLOORPLAN
 # The outline is derived from the synthesized cell area in outline.tcl. Setting
-# FLOORPLAN_HEIGHT freezes it.
+# FLOORPLAN_HEIGHT freezes it: the RTL freeze fixed H at the derived 1617.84 um.
+export FLOORPLAN_HEIGHT = 1617.84
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_ASPECT = 1.5
 export NOTCH_WIDTH_SHARE = 0.40
@@ -66,7 +67,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the hook, once the
 # constraints have been read again on the tree. The tree builder spaces the root's buffers
-# itself, so CTS_BUF_DISTANCE stays unset (see tools/README.rst).
+# itself, so CTS_BUF_DISTANCE stays unset (see Tools, section Clock tree).
 export CTS_CLUSTER_SIZE = 8
 # CTS_ARGS replaces the flow's own arguments, so the cluster size is repeated in it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)

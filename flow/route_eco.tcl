@@ -2,7 +2,7 @@ source $::env(ZAP_FLOW)/common.tcl
 
 # REPAIR ON THE ROUTED WIRES
 # The router's own repair of setup, hold, slew and load on extracted wires, with its
-# incremental routing (ROUTED_REPAIR_TCL, see tools/README.rst).
+# incremental routing (ROUTED_REPAIR_TCL, see Tools, section Routing).
 source $::env(ROUTED_REPAIR_TCL)
 
 # SLACK ON THE ROUTED WIRES

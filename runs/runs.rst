@@ -151,3 +151,48 @@ corner on the main clock; the stage says which parasitics.
      -
      - 1 (NW.b1)
      - cells 907,460
+   * - 016 gated clock branches first (trial trees)
+     - clock tree
+     - -0.218 to -0.448 before repair
+     -
+     -
+     -
+     -
+     -
+     - skew 0.64 to 1.01 ns over nine trees
+   * - 017 A: routed repair, hold margin 0.1 ns
+     - sign-off timing
+     - +0.303
+     - 0
+     -
+     - -0.080 (fast, 104 ends)
+     -
+     -
+     -
+   * - 017 B: hold margin 0.25 ns
+     - sign-off timing
+     - +0.529
+     - 0
+     -
+     - +0.081
+     -
+     -
+     - 1 slew and 2 load pins over
+   * - 017 C: one repair call for hold and limits (failed)
+     - detailed route
+     - +0.638 (nominal extraction)
+     -
+     -
+     - -0.193 (nominal extraction)
+     -
+     -
+     -
+   * - 017 D: two repair calls
+     - sign-off timing
+     - +0.522
+     - 0
+     - +0.276 (nominal extraction)
+     - +0.080
+     - 1.7% of the die over what detailed routing can fill
+     - 0 router violations
+     - cells 918,120

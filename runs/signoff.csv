@@ -1,7 +1,17 @@
 name,figure,value
-zap_engine,cell_area_um2,907463
+zap_engine,bench_land_cycles,6554
+zap_engine,bench_lookup_cycles,3
+zap_engine,bench_update_cycles,1585
+zap_engine,cell_area_um2,918117
 zap_engine,core_area_um2,3.89559e+06
 zap_engine,die_area_um2,3.9263e+06
-zap_engine,hold_slack_ns,-0.25552
+zap_engine,excepted_endpoints,2549
+zap_engine,exceptions,13
+zap_engine,hold_slack_ns,0.080497
+zap_engine,max_delays_ns,8
 zap_engine,period_ns,8.7
-zap_engine,setup_slack_ns,-0.121106
+zap_engine,power_mw,38.1388
+zap_engine,setup_slack_ns,0.522113
+zap_engine,synth_cells,48867
+zap_engine,timed_endpoints,28370
+zap_engine,wire_length_um,5.09485e+06
