@@ -11,6 +11,8 @@ help:
 	@echo "make bench      every bench run in both simulators"
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
+	@echo "make eco        the B0 timing ECO round on the routed A0 database"
+	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
 
 # MODEL
 model-test:
@@ -52,7 +54,9 @@ views: $(FLOW_BUILD)/defs/6_final.def
 	ls -l $(VIEWS_DIR)
 
 # FULL SIGN-OFF
-# Every stage from the RTL to the GDS, the sign-off command on all of it, and the
-# project's own checks. It runs outside CI.
-signoff: model-test xreset bench final floorplan-check scan-flush views
+# Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
+# both, and the project's own checks. It runs outside CI.
+SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
+signoff: model-test xreset bench final floorplan-check scan-flush views eco
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
+	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0

@@ -629,3 +629,27 @@ settings holds H at the value that the first synthesis gave.
      - 246, in ``flow/pin_order.txt`` (edge, port, layer and centre): 91 on
        the west edge, 54 on the notch's east-facing edge, 45 on its
        north-facing edge, 36 for the formatter and 20 at the south centre
+
+B0 timing ECO
+-------------
+
+B0 is made from the routed A0 database at 8.33 ns, with the frozen RTL,
+netlist, floorplan, pins, grid and clock tree. The A0 flow's own make rules
+rebuild the A0 database, and ``make eco`` runs one round on it:
+
+- the constraints are read with the main clock at 8.33 ns, the port budgets
+  unchanged;
+- the clock tree's nets and cells are kept from every repair and locked in
+  place;
+- fillers are taken out, setup and hold are repaired on extracted wires and
+  the changed nets routed again, then slew and load, and fillers go back;
+- the final report and the GDS merge of the stock flow run on the result.
+
+A round may size, buffer, restructure or move cells. All rounds together may
+add or resize at most 4% of A0's 62,950 standard cells (fill aside), which is
+2,518 cells. The B0 sign-off configuration holds that share as a goal, the
+period as a goal of 8.33 ns, and ports, pins, pin order, outline and clock tree
+as frozen against the A0 DEF. Logic is held by equivalence to the frozen
+netlist rather than by the frozen logic kind, because restructuring is allowed.
+SRAM placement, the grid and the die are held by ``flow/check_frozen.py``,
+which ``make eco`` runs on every round.

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def read_def(path):
+    text = open(path).read()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    die = re.search(r"^DIEAREA (.*?) ;", text, re.M)
+    if not components or not special or not die:
+        sys.exit(f"check_frozen: {path} lacks COMPONENTS, SPECIALNETS or DIEAREA")
+    macros = {}
+    cells = {}
+    for entry in components.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name, master = words[1], words[2]
+        placement = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        where = placement.groups()[1:] if placement else None
+        if master.startswith("RM_IHPSG13"):
+            macros[name] = (master, where)
+        elif not master.startswith("sg13g2_fill"):
+            cells[name] = (master, where)
+    return macros, cells, special.group(1), die.group(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--start", required=True, help="frozen A0 DEF")
+parser.add_argument("--final", required=True, help="DEF after the ECO round")
+args = parser.parse_args()
+
+start_macros, start_cells, start_grid, start_die = read_def(args.start)
+final_macros, final_cells, final_grid, final_die = read_def(args.final)
+faults = []
+
+# MACROS
+if len(start_macros) != 16:
+    faults.append(f"the start holds {len(start_macros)} macros, not 16")
+for name, entry in sorted(start_macros.items()):
+    if final_macros.get(name) != entry:
+        faults.append(f"macro {name} changed: {entry} -> {final_macros.get(name)}")
+for name in sorted(set(final_macros) - set(start_macros)):
+    faults.append(f"macro {name} added")
+
+# GRID AND OUTLINE
+if start_grid != final_grid:
+    faults.append("the power grid (SPECIALNETS) differs")
+if start_die != final_die:
+    faults.append(f"the die differs: {start_die} -> {final_die}")
+
+# CHANGED CELLS
+added = sorted(set(final_cells) - set(start_cells))
+removed = sorted(set(start_cells) - set(final_cells))
+kept = set(start_cells) & set(final_cells)
+resized = sorted(name for name in kept if start_cells[name][0] != final_cells[name][0])
+moved = sorted(name for name in kept if start_cells[name][1] != final_cells[name][1])
+print(f"check_frozen: {len(start_cells)} standard cells in A0, {len(added)} added, "
+      f"{len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
+print(f"check_frozen: added and resized {len(added) + len(resized)}, "
+      f"{100.0 * (len(added) + len(resized)) / len(start_cells):.2f}% of A0's cells")
+
+for fault in faults:
+    print(f"check_frozen: FAIL {fault}")
+if faults:
+    sys.exit(1)
+print("check_frozen: PASS 16 macros in place, grid and die unchanged")

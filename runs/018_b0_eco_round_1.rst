@@ -1,0 +1,69 @@
+018 B0 ECO, round 1
+===================
+
+The routed A0 database of record 017 already meets 8.33 ns in sign-off. Its slack
+check, run on the A0 DEF with B0's modes (main clock 8.33 ns, port budgets
+unchanged), read::
+
+    PASS  slack        39 of 39 items passed, 111 s
+    figures: period_ns=8.33 setup_slack_ns=0.16722 hold_slack_ns=0.080497
+
+We still make one ECO round, to add margin at the slow corner and to carry the B0
+flow through its own sign-off configuration (``make eco``, runs of the router's routed
+repair at 8.33 ns with setup margin 0.3 ns and hold margin 0.25 ns, then slew and load).
+
+The router's own log of the round, nominal extraction::
+
+    Routed: setup slack 0.275, total 0.000, hold slack 0.082, pins at or over limits 0.
+    Round 1 kept: setup slack 0.330, total 0.000, hold slack 0.081, pins at or over limits 0.
+    Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits
+
+The first try moved ten clock tree buffers by one site (0.48 um) when new cells were
+legalized beside them, and sign-off's frozen check failed::
+
+    fail clock_tree: 10 changes: clkbuf_3_1__f__000784_ (was sg13g2_buf_16 ... at 1388.64 340.2 MX,
+    is sg13g2_buf_16 ... at 1389.12 340.2 MX), ...
+
+The tree's cells are now locked in place for the round (``flow/eco_b0.tcl``), and the
+second try passed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 at 8.33 ns
+     - B0 round 1
+   * - setup slack, sign-off, slow corner
+     - +0.167 ns
+     - +0.210 ns
+   * - hold slack, sign-off
+     - +0.080 ns
+     - +0.080 ns
+   * - standard cells added
+     -
+     - 641
+   * - cells resized
+     -
+     - 47
+   * - cells moved (not added)
+     -
+     - 97
+   * - cells removed
+     -
+     - 0
+   * - added and resized, share of A0's 62,950 cells
+     -
+     - 1.09% (limit 4%)
+   * - cell area
+     - 918,117 um2
+     - 924,620 um2
+
+Sign-off's slack, electrical, clocks, placement, frozen (ports, pins, pin order,
+outline, clock tree) and equiv checks passed on the round's database before the whole
+run. ``flow/check_frozen.py`` found the 16 macros in place and the grid and die
+unchanged. It was seen to fail on two hand-made copies of the B0 DEF under ``build/``,
+one with INV1 moved by one site and one with a Metal5 strap of the grid shifted::
+
+    check_frozen: FAIL macro u_sequencer.u_inv1.u_macro changed: ('RM_IHPSG13_1P_256x48_c2_bm_bist',
+    ('915360', '41580', 'FS')) -> ('RM_IHPSG13_1P_256x48_c2_bm_bist', ('915840', '41580', 'FS'))
+    check_frozen: FAIL the power grid (SPECIALNETS) differs
