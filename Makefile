@@ -4,7 +4,7 @@ include flow/scan.mk
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views signoff help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 signoff help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -42,21 +42,29 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 	@echo "check: every landing step passed"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the final database.
-VIEWS_DIR := build/views
-views: $(FLOW_BUILD)/defs/6_final.def
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/zap_engine.gds
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a final database, for
+# A0 at 8.70 ns and B0 at 8.33 ns.
+define write_views
+	@mkdir -p $(1)
+	cp $(2) $(1)/zap_engine.gds
 	for corner in slow typ fast; do \
-	    CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram VIEWS_DIR=$(VIEWS_DIR) ODB_FILE=$(ORFS_RESULTS)/6_final.odb ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
-	        ZAP_FLOW=$(abspath flow) $(ROUTER_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    CORNER=$$corner CLK_PERIOD=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	        VIEWS_DIR=$(1) ODB_FILE=$(3) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_FLOW=$(abspath flow) \
+	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || { tail -5 $(1)/views_$$corner.log; exit 1; }; \
 	done
-	ls -l $(VIEWS_DIR)
+	ls -l $(1)
+endef
+
+views: $(FLOW_BUILD)/defs/6_final.def
+	$(call write_views,build/views,$(FLOW_BUILD)/6_final.gds,$(ORFS_RESULTS)/6_final.odb,8.70)
+
+views-b0: $(B0_BUILD)/6_final.def
+	$(call write_views,build/views_b0,$(B0_BUILD)/6_final.gds,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
 
 # FULL SIGN-OFF
 # Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
 # both, and the project's own checks. It runs outside CI.
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
-signoff: model-test xreset bench final floorplan-check scan-flush views eco
+signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0

@@ -67,3 +67,22 @@ one with INV1 moved by one site and one with a Metal5 strap of the grid shifted:
     check_frozen: FAIL macro u_sequencer.u_inv1.u_macro changed: ('RM_IHPSG13_1P_256x48_c2_bm_bist',
     ('915360', '41580', 'FS')) -> ('RM_IHPSG13_1P_256x48_c2_bm_bist', ('915840', '41580', 'FS'))
     check_frozen: FAIL the power grid (SPECIALNETS) differs
+
+Whole sign-off run of B0
+------------------------
+
+``signoff run signoff/zap_engine_b0.toml -j 10 --record`` on round 1's database. All
+checks but two passed, DRC and LVS among them. Power and IR drop stopped at the
+configuration, since the workload's plusargs lacked their ``+``::
+
+    ERROR power        0 of 1 items passed, 69 s
+            error run: power.workload: a run is a string such as "+test=reset +seed=1", not 'period_ns=8.33'
+    PASS  frozen       5 of 5 items passed, 173 s
+    PASS  slack        39 of 39 items passed, 109 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL zap_engine_b0 (not signed off): 28 passed; failed: power, ir; not applicable: rebuilt, levels, faults, record
+
+With the workload written as ``+test=workload +period_ns=8.33``, a run of those two
+checks alone (``--only power,ir --record``) passed: 39.87 mW on the workload with the
+main clock at 8.33 ns, and 0.197% (VDD) and 0.144% (VSS) of static drop.

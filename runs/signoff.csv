@@ -15,3 +15,20 @@ zap_engine,setup_slack_ns,0.522113
 zap_engine,synth_cells,48867
 zap_engine,timed_endpoints,28370
 zap_engine,wire_length_um,5.09485e+06
+zap_engine_b0,bench_land_cycles,6554
+zap_engine_b0,bench_lookup_cycles,3
+zap_engine_b0,bench_update_cycles,1585
+zap_engine_b0,cell_area_um2,924616
+zap_engine_b0,core_area_um2,3.89559e+06
+zap_engine_b0,die_area_um2,3.9263e+06
+zap_engine_b0,eco_changed_share,0.0109293
+zap_engine_b0,excepted_endpoints,2549
+zap_engine_b0,exceptions,13
+zap_engine_b0,hold_slack_ns,0.079598
+zap_engine_b0,max_delays_ns,8
+zap_engine_b0,period_ns,8.33
+zap_engine_b0,power_mw,39.8663
+zap_engine_b0,setup_slack_ns,0.210315
+zap_engine_b0,synth_cells,48867
+zap_engine_b0,timed_endpoints,28370
+zap_engine_b0,wire_length_um,5.1018e+06

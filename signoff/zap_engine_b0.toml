@@ -41,4 +41,4 @@ max = 0.04
 # POWER
 # The workload run gives the activity, with the main clock at this revision's period.
 [power]
-workload = "test=workload period_ns=8.33"
+workload = "+test=workload +period_ns=8.33"
