@@ -89,8 +89,10 @@ First review
        allows.
      - moderate
      - B0 holds logic by equivalence, keeps ports, pins, pin order, outline
-       and clock tree frozen, and lists moved cells.
-     - B0 sign-off configuration (not built yet)
+       and clock tree frozen, and holds macros and grid by its own check.
+     - B0 round 1 (runs record 018) moved 97 cells and resized 47, and passed
+       the frozen and equivalence checks; no round has restructured a gate
+       yet, so that case is not yet shown
    * - 10
      - The centre region (0.368 mm2) was too small for the lanes (about
        0.60 mm2 at 65%).

@@ -60,17 +60,20 @@ Clocks and resets
      - static 0 in functional mode; 1 in scan shift
 
 Port budgets are counted from the mean clock arrival at the block's
-registers, and the block's clock insertion delay (about 2.3 ns for ``clk``
-after routing) must be balanced by the SoC's clock tree, or the budgets lose
+registers, and the block's clock insertion delay (2.11 ns mean for ``clk``
+at the slow corner after routing) must be balanced by the SoC's clock tree, or the budgets lose
 that time. The timing views carry the insertion delay in their arcs.
 
 Hand-off views
 --------------
 
-``make views`` writes, from the final routed database, the GDS, a LEF
+``make views`` writes, from the final routed A0 database, the GDS, a LEF
 abstract, a Liberty timing model for each corner (each written in a session
 with that corner alone), the netlist, SPEF for each corner and the SDC, under
-``build/views``. These views have not been checked against the SoC's tools.
+``build/views``. ``make views-b0`` writes the same for the B0 database, with
+the main clock at 8.33 ns, under ``build/views_b0``. The two revisions share
+the outline, pins, pin order, grid and clock tree. These views have not been
+checked against the SoC's tools.
 
 Scan
 ----

@@ -196,3 +196,30 @@ corner on the main clock; the stage says which parasitics.
      - 1.7% of the die over what detailed routing can fill
      - 0 router violations
      - cells 918,120
+   * - 017 second whole sign-off run (failed on a stale pending row only)
+     - sign-off
+     - +0.522
+     - 0
+     - +0.167 (sign-off, A0 database)
+     - +0.080
+     -
+     - 0
+     - cells 918,117
+   * - 018 B0 ECO round 1, whole B0 sign-off run (power and IR apart)
+     - sign-off at 8.33 ns
+     -
+     -
+     - +0.210
+     - +0.080
+     -
+     - 0
+     - cells 924,616; 688 cells added or resized (1.09%)
+   * - 019 make signoff from a clean checkout
+     - sign-off of A0 and B0
+     - +0.522
+     - 0
+     - +0.210 (B0)
+     - +0.080
+     -
+     - 0
+     - same DEFs as 017 and 018
