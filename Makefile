@@ -2,16 +2,17 @@ include flow/flow.mk
 include flow/scan.mk
 
 SIGNOFF_CONFIG := signoff/zap_engine.toml
+SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 signoff help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 eco-probe signoff help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every bench run in both simulators"
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
-	@echo "make eco        the B0 timing ECO round on the routed A0 database"
+	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
 
 # MODEL
@@ -61,10 +62,19 @@ views: $(FLOW_BUILD)/defs/6_final.def
 views-b0: $(B0_BUILD)/6_final.def
 	$(call write_views,build/views_b0,$(B0_BUILD)/6_final.gds,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
 
+# B0 PROBE
+# One gate of B0 restructured and one cell moved, judged by B0's frozen and
+# equivalence checks (design review, finding 9).
+eco-probe: $(B0_BUILD)/6_final.def
+	ZAP_FLOW=$(abspath flow) B0_ODB=$(B0_RESULTS)/6_final.odb DEF_FILE=$(FLOW_BUILD)/b0_probe/6_final.def \
+	    $(ROUTER_RUN) flow/eco_probe.tcl > $(FLOW_BUILD)/eco_probe.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco_probe.log; exit 1; }
+	grep "eco_probe:" $(FLOW_BUILD)/eco_probe.log
+	signoff run $(SIGNOFF_B0_CONFIG) --only frozen,equiv -D b0_dir=$(FLOW_BUILD)/b0_probe -j $(SIGNOFF_CORES) --out build/signoff_b0_probe
+
 # FULL SIGN-OFF
 # Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
 # both, and the project's own checks. It runs outside CI.
-SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0
+	$(MAKE) --no-print-directory eco-probe

@@ -91,8 +91,9 @@ First review
      - B0 holds logic by equivalence, keeps ports, pins, pin order, outline
        and clock tree frozen, and holds macros and grid by its own check.
      - B0 round 1 (runs record 018) moved 97 cells and resized 47, and passed
-       the frozen and equivalence checks; no round has restructured a gate
-       yet, so that case is not yet shown
+       the frozen and equivalence checks; ``make eco-probe`` restructures a
+       NAND2 of B0 as AND2 and inverter and moves one cell, and both checks
+       pass (runs record 020)
    * - 10
      - The centre region (0.368 mm2) was too small for the lanes (about
        0.60 mm2 at 65%).

@@ -223,3 +223,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - same DEFs as 017 and 018
+   * - 020 B0 probe, restructured gate and moved cell
+     - sign-off frozen and equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2 cells in place of 1, 1 moved

@@ -3,10 +3,14 @@ design = "design.json"
 
 # The B0 database is one timing ECO round on the routed A0 database, with the netlist
 # of A0 as the frozen one.
+# The probe of design review finding 9 gives another folder with -D b0_dir=.
+[vars]
+b0_dir = "build/flow/b0"
+
 [files]
 synth = "build/synth/zap_engine.v"
-def = "build/flow/b0/6_final.def"
-gds = "build/flow/b0/6_final.gds"
+def = "$b0_dir/6_final.def"
+gds = "$b0_dir/6_final.gds"
 
 # FROZEN
 # Logic is held by equivalence to the frozen netlist, since restructuring is allowed.
