@@ -181,7 +181,7 @@ $(B0_BUILD)/6_final.def: $(FLOW_BUILD)/eco.stamp
 	$(REPORT_ENV) CLK_PERIOD=$(B0_PERIOD) ZAP_MODE=flow A0_ODB=$(ORFS_RESULTS)/6_final.odb ECO_RESULTS=$(B0_RESULTS) \
 	    RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules FILL_CELLS="$(FILL_CELLS)" ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	    $(ROUTER_RUN) flow/eco_b0.tcl > $(B0_BUILD)/reports/eco.log 2>&1 || { tail -20 $(B0_BUILD)/reports/eco.log; exit 1; }
-	grep "eco_b0:\|RCX-091[0-2]" $(B0_BUILD)/reports/eco.log
+	grep "$(ECO_LOG_LINES)" $(B0_BUILD)/reports/eco.log
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(ORFS_RUN) FLOW_VARIANT=b0 do-6_report
 	$(ORFS_RUN) FLOW_VARIANT=b0 do-gds

@@ -25,4 +25,4 @@ A first version also counted the tie cells that the flow splits to one a load
 (53,000 um2). The repair merges most of them again, so the outline counts
 scan-inserted cells and macros alone. The die is 3.84 um (x) and 3.78 um (y)
 larger than the core on each side, because grid rails on a die edge that
-equals the core edge lay half outside the die (GRT-0041).
+equals the core edge lay half outside the die.

@@ -5,9 +5,9 @@ The tree is built by the flow's CTS step with clusters of at most eight sinks, t
 SDC is read again with the tree standing and timing is repaired in ``flow/cts.tcl``
 (SKIP_CTS_REPAIR_TIMING=1, setup and hold at the slow and fast corners, hold margin
 0.1 ns). The first tree, with a skew limit of 0.15 ns and a root buffer distance of
-160 um, came out 31 to 40 levels deep::
-
-    [INFO CTS-0901]  Latency 2659.4 - 4114.7 ps, skew 1455.3 ps, largest slew at a register 313.9 ps
+160 um, came out 31 to 40 levels deep, with latencies of 2.659 to 4.115 ns, a skew of
+1.455 ns and a largest slew at a register of 313.9 ps (the builder's report is kept
+with the tool notes, section Log excerpts).
 
 Trial trees on the same placement (placement parasitics, slow corner):
 

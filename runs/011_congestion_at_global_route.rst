@@ -2,11 +2,11 @@
 ==============================
 
 Global route (Metal2 to Metal5, adjustments 0.65, 0.5 and 0.15 from Metal4 up, set in
-``flow/global_route.tcl``) failed on the first tree's database::
-
-    [WARNING GRT-1285] 581 nets must cross the edge of the area from (856.8, 151.2) to (1440.0, 194.4) um,
-    but at these settings the router counts 211 tracks across it
-    Total overflow 24,518 tracks, 6.0% of the die above 100%
+``flow/global_route.tcl``) failed on the first tree's database. The router found that
+581 nets had to cross the edge of the area from (856.8, 151.2) to (1440.0, 194.4) um,
+where it counted 211 tracks at these settings, and ended with a total overflow of
+24,518 tracks, 6.0% of the die above 100% (its warning is kept with the tool notes,
+section Log excerpts).
 
 The congestion map put the worst of it in the INV channel, where INV0 and INV1 faced
 each other across 30 um with about 310 signal pins and their read flops, at the bank
@@ -48,8 +48,8 @@ die at 0.65/0.5/0.15, 0.5/0.4/0.15, 0.4/0.3/0.15 and a flat 0.3; 150 rounds stal
      - 6.54 m
 
 
-The router then reports every over-full gcell edge as still having free tracks
-(GRT-9010, "all have free tracks"), so the step passes. The overflow is against the
+The router then reports every over-full gcell edge as still having free tracks, so
+the step passes. The overflow is against the
 adjusted capacity only; no gcell edge is over its physical capacity. Detailed routing of
 that database converged to 0 violations in 3 min 42 s.
 

@@ -21,4 +21,4 @@ Other faults found by sign-off's timing checks on the first routed database:
 
 The routed repair was then dropped again: with 434 hold cells its incremental detailed
 route ended with 416 markers, and the antenna repair after it left shorts that stopped
-extraction (RCX-0577). ``flow/route_eco.tcl`` now only reports slack on the routed wires.
+extraction. ``flow/route_eco.tcl`` now only reports slack on the routed wires.

@@ -12,11 +12,10 @@ We still make one ECO round, to add margin at the slow corner and to carry the B
 flow through its own sign-off configuration (``make eco``, runs of the router's routed
 repair at 8.33 ns with setup margin 0.3 ns and hold margin 0.25 ns, then slew and load).
 
-The router's own log of the round, nominal extraction::
-
-    Routed: setup slack 0.275, total 0.000, hold slack 0.082, pins at or over limits 0.
-    Round 1 kept: setup slack 0.330, total 0.000, hold slack 0.081, pins at or over limits 0.
-    Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits
+The router's own log of the round (its lines are kept with the tool notes, section Log
+excerpts) read setup at +0.275 ns on the nominal extraction before the round and
++0.330 ns after round 1, with hold at +0.081 ns. Round 2 won too little and was undone,
+and the call for slew and load found nothing to do.
 
 The first try moved ten clock tree buffers by one site (0.48 um) when new cells were
 legalized beside them, and sign-off's frozen check failed::
