@@ -44,7 +44,8 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a final database, for
-# A0 at 8.70 ns and B0 at 8.33 ns.
+# A0 at 8.70 ns and B0 at 8.33 ns. The footprint check then looks for any shape of the
+# GDS or the LEF in the notch.
 define write_views
 	@mkdir -p $(1)
 	cp $(2) $(1)/zap_engine.gds
@@ -53,6 +54,7 @@ define write_views
 	        VIEWS_DIR=$(1) ODB_FILE=$(3) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_FLOW=$(abspath flow) \
 	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || { tail -5 $(1)/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
 	ls -l $(1)
 endef
 

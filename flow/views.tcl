@@ -36,3 +36,48 @@ if {$corner eq "slow"} {
     write_verilog $out/zap_engine.v
     write_sdc $out/zap_engine.sdc
 }
+
+# FOOTPRINT
+# The abstract blocks the whole bounding box on every layer. The block owns Metal1 to
+# TopMetal1 over the L alone, so its obstructions are redrawn as the L, the notch is
+# left to the demodulator and TopMetal2 to the SoC. An OVERLAP polygon gives the L to
+# the SoC's placer.
+if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch $box
+        }
+    }
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set width [expr {[$die xMax] / $units}]
+    set height [expr {[$die yMax] / $units}]
+    set notch_x [expr {[$notch xMin] / $units}]
+    set notch_y [expr {[$notch yMin] / $units}]
+
+    set top_level [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+    set obs [list "  OBS" "    LAYER OVERLAP ;"]
+    lappend obs [format "      POLYGON 0 0 %.2f 0 %.2f %.2f %.2f %.2f %.2f %.2f 0 %.2f ;" \
+        $width $width $notch_y $notch_x $notch_y $notch_x $height $height]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+            continue
+        }
+        lappend obs "    LAYER [$layer getName] ;"
+        lappend obs [format "      RECT 0 0 %.2f %.2f ;" $width $notch_y]
+        lappend obs [format "      RECT 0 %.2f %.2f %.2f ;" $notch_y $notch_x $height]
+    }
+    lappend obs "  END"
+
+    set file [open $out/zap_engine.lef]
+    set text [read $file]
+    close $file
+    if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $obs \n]\n" text]} {
+        error "views: no OBS section in the abstract"
+    }
+    set file [open $out/zap_engine.lef w]
+    puts -nonewline $file $text
+    close $file
+}
