@@ -8,13 +8,19 @@ the ZAP engine interface specification.
 Outline and neighbours
 ----------------------
 
-The block is delivered as a rectangle, the bounding box of its L-shaped
-outline (2,426.88 by 1,617.84 um at the floorplan of the first synthesis). The
-north-east notch, 0.40 W by 0.45 H, has no rows and is blocked on every
-routing layer of the block, so the servo demodulator can be placed over it at
-the SoC level. The abstract blocks the notch too; the SoC floorplan must cut
-it out of the block's obstruction before placing the demodulator there, or
-treat the block as the full rectangle.
+The block's die is the bounding box of its L-shaped outline, 2,426.88 by
+1,617.84 um. The north-east notch, 970.56 by 729.54 um, has no rows and is
+blocked on every routing layer of the block, so the servo demodulator can be
+placed in it at the SoC level. The LEF abstract gives the L as an OVERLAP
+polygon, and its obstructions cover the L alone on Metal1 to TopMetal1, so the
+notch and all of TopMetal2 are left to the SoC. No wire or via of the block
+lies in the notch, which ``flow/check_notch.py`` checks on the GDS and the LEF
+of every ``make views`` run.
+
+The rows along the notch's west edge end on that edge, and the NWell and pSD
+of their last cells reach up to 0.24 um past it into the notch. The
+demodulator's own cells must keep the kit's NWell spacing from those shapes,
+so a halo of at least 2 um is advised on that edge.
 
 - PES pins lie on the notch's east-facing inner edge, toward the demodulator.
 - The correction lookup pins lie on the notch's north-facing inner edge, at

@@ -504,8 +504,10 @@ from the synthesized area at every run:
      - 3,193,983 um2, utilization 53.4%
 
 The die is the bounding box of the L. The notch is blocked for cells over its
-full area and for every routing layer from 1 um inside its two inner edges,
-and has no rows; the row right under it is cut too. We keep the bounding box
+full area and for every routing layer from that layer's minimum spacing inside
+its two inner edges, and has no rows; the row right under it is cut too. A pin
+on an inner edge then keeps its spacing to the blockage, and no wire fits
+between them, so no wire of the block lies in the notch. We keep the bounding box
 as the die because an L-shaped die was not tried through sign-off. The PES and
 lookup pins sit on the notch's inner edges, inside the bounding box.
 

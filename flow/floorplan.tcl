@@ -24,15 +24,15 @@ foreach row [$block getRows] {
 }
 
 # NOTCH
-# The die is the bounding box of the L. The notch is closed to cells and to every
-# routing layer, so nothing of this block reaches into the space of the demodulator.
-# The routing blockage stands 1 um off the inner edges, which leaves the pins on those
-# edges their spacing.
+# The die is the bounding box of the L. The notch is closed to cells, and to every
+# routing layer from the layer's minimum spacing inside its inner edges. A pin on an
+# edge keeps its spacing to the blockage, and no wire fits between them, so no wire of
+# this block reaches into the space of the demodulator.
 odb::dbBlockage_create $block [to_dbu $notch_x0] [to_dbu $notch_y0] [to_dbu $notch_x1] [to_dbu $notch_y1]
-set gap 1.0
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer [to_dbu [expr {$notch_x0 + $gap}]] [to_dbu [expr {$notch_y0 + $gap}]] \
+        set gap [$layer getSpacing]
+        odb::dbObstruction_create $block $layer [expr {[to_dbu $notch_x0] + $gap}] [expr {[to_dbu $notch_y0] + $gap}] \
             [to_dbu $notch_x1] [to_dbu $notch_y1]
     }
 }
