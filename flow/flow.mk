@@ -135,7 +135,7 @@ $(FLOW_BUILD)/defs/5_1_grt.def: $(FLOW_BUILD)/grt.stamp
 grt: $(FLOW_BUILD)/defs/5_1_grt.def
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl tools/routed_repair.tcl
+ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl flow/load_limits.tcl tools/routed_repair.tcl
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/defs/5_1_grt.def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),)
 
