@@ -644,12 +644,15 @@ rebuild the A0 database, and ``make eco`` runs one round on it:
 - the clock tree's nets and cells are kept from every repair and locked in
   place;
 - fillers are taken out, setup and hold are repaired on extracted wires and
-  the changed nets routed again, then slew and load, and fillers go back;
+  the changed nets routed again, then slew and load, and fillers go back.
+  Setup keeps 0.3 ns in hand at 8.33 ns. Hold does not depend on the period,
+  so the round aims at A0's own worst hold slack and repairs only what its
+  changes make worse;
 - the final report and the GDS merge of the stock flow run on the result.
 
 A round may size, buffer, restructure or move cells. All rounds together may
-add or resize at most 4% of A0's 62,950 standard cells (fill aside), which is
-2,518 cells. The B0 sign-off configuration holds that share as a goal, the
+add or resize at most 4% of A0's 61,382 standard cells (fill aside), which is
+2,455 cells. The B0 sign-off configuration holds that share as a goal, the
 period as a goal of 8.33 ns, and ports, pins, pin order, outline and clock tree
 as frozen against the A0 DEF. Logic is held by equivalence to the frozen
 netlist rather than by the frozen logic kind, because restructuring is allowed.

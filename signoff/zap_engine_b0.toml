@@ -36,10 +36,11 @@ vars = { SIGNOFF_CLK_PERIOD = "40.0", ZAP_MODE = "shift" }
 figure = "period_ns"
 max = 8.33
 
-# The ECO may add or resize at most 4% of A0's 62,950 standard cells (fill aside).
+# The ECO may add or resize at most 4% of A0's standard cells (fill aside), which are
+# B0's placed cells less those the round added, with those it removed.
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_resized) / 62950.0"
+value = "(cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 0.04
 
 # POWER
