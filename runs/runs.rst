@@ -232,3 +232,39 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      - 2 cells in place of 1, 1 moved
+   * - 021 A: notch blockage on the edges, rows one site short (failed)
+     - detailed route
+     - +0.370 (nominal extraction)
+     - 0
+     - -0.000 (nominal extraction)
+     - -0.008 (nominal extraction)
+     -
+     - 99 router violations
+     -
+   * - 021 B: notch blockage at minimum spacing, clean make signoff (failed)
+     - sign-off of A0
+     - +0.495
+     - 0
+     - +0.340 (nominal extraction)
+     - +0.062
+     -
+     - 0; 2 load pins over
+     - cells 906,705; B0 round 3,150 cells (5.13%)
+   * - 021 C: load limits at 1.12, B0 aims (A0 and B0 sign-off)
+     - sign-off of A0 and B0
+     - +0.492
+     - 0
+     - +0.203 (B0); +0.122 (A0 database)
+     - +0.062
+     -
+     - 0
+     - cells 906,725; B0 round 3 cells resized
+   * - 022 layer density without fill
+     - kit's density rules on the A0 GDS
+     -
+     -
+     -
+     -
+     -
+     - 14 density rules under their minimum
+     -
