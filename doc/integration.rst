@@ -34,6 +34,14 @@ The pin order, with layer and position, is written by the floorplan script to
 ``flow/pin_order.txt``. Signal pins use Metal2 to Metal4 and the block routes
 on Metal1 to Metal5. TopMetal2 is free for the SoC.
 
+Fill
+----
+
+The block carries no metal or Activ fill. Without it, the GDS is under the kit's
+minimum densities on Activ and on Metal1 to TopMetal1 (Metal2 reads 13% over the
+die against 35%, runs record 022), so the SoC's chip-level fill must cover the
+block too.
+
 Power
 -----
 
@@ -66,7 +74,7 @@ Clocks and resets
      - static 0 in functional mode; 1 in scan shift
 
 Port budgets are counted from the mean clock arrival at the block's
-registers, and the block's clock insertion delay (2.11 ns mean for ``clk``
+registers, and the block's clock insertion delay (2.35 ns mean for ``clk``
 at the slow corner after routing) must be balanced by the SoC's clock tree, or the budgets lose
 that time. The timing views carry the insertion delay in their arcs.
 

@@ -645,9 +645,10 @@ rebuild the A0 database, and ``make eco`` runs one round on it:
   place;
 - fillers are taken out, setup and hold are repaired on extracted wires and
   the changed nets routed again, then slew and load, and fillers go back.
-  Setup keeps 0.3 ns in hand at 8.33 ns. Hold does not depend on the period,
-  so the round aims at A0's own worst hold slack and repairs only what its
-  changes make worse;
+  Setup aims at 0.4 ns at 8.33 ns in the router's extraction, which sign-off
+  read 0.22 to 0.30 ns worse, so B0 keeps 2% of its period or more. Hold
+  does not depend on the period, so the round aims at A0's own worst hold
+  slack and repairs only what its changes make worse;
 - the final report and the GDS merge of the stock flow run on the result.
 
 A round may size, buffer, restructure or move cells. All rounds together may
