@@ -61,11 +61,10 @@ A0's, which sign-off's frozen check refuses::
 Sign-off read that database at 8.33 ns with +0.122 ns of setup slack, 0.22 ns under
 the router's +0.340 ns, as at 8.70 ns (+0.492 against +0.710). The round's setup aim
 is now 0.4 ns, so that B0 keeps about 2% of its period at sign-off. Its first round
-resized 3 cells on the worst path and reached +0.493 ns::
+resized 3 cells on the worst path and reached +0.493 ns in the router's extraction (its
+log lines are in the tool notes, section Log excerpts)::
 
     eco_b0: setup margin 0.400 ns, hold margin 0.103 ns
-    [INFO RCX-0910] Routed: setup slack 0.338, total 0.000, hold slack 0.108, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 0.493, total 0.000, hold slack 0.108, pins at or over limits 0.
     check_frozen: 61382 standard cells in A0, 0 added, 0 removed, 3 resized, 0 moved
 
 B0's sign-off read +0.203 ns at 8.33 ns, 0.30 ns under the router's +0.498 ns, since
