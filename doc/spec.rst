@@ -595,8 +595,9 @@ straps are the pins. A rail segment of 75.6 um at 0.135 ohm a square and
 0.44 um has 23 ohm; at the workload's 39 mW spread over 3.2 mm2 a segment
 carries about 3 uA, fed from both ends, so the rails add well under 1 mV and
 the vias most of the rest. The whole run measured 0.19% (2.2 mV) of static
-drop against the 2.5% limit, which leaves the SoC's own share of the budget
-to its grid above TopMetal1.
+drop against the 2.5% limit, and the run after the notch fix 0.13% (1.6 mV,
+runs record 021), which leaves the SoC's own share of the budget to its grid
+above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).
 
@@ -608,7 +609,9 @@ clock and placement limits in sign-off (runs record 017). The frozen RTL is
 the content of ``rtl/`` as last changed in commit 6e8f880. From here on an RTL
 change needs a reason from a report, a review or a failing test, and CI
 measures coverage at every landing. B0 is made from this netlist by timing ECO
-on the routed A0 database.
+on the routed A0 database. After the freeze the notch's routing blockage was
+moved to keep every wire out of the notch (runs record 021), which rebuilt A0
+from the same RTL, outline and pins.
 
 The outline and pins are frozen with it. ``FLOORPLAN_HEIGHT`` in the flow
 settings holds H at the value that the first synthesis gave.
