@@ -93,7 +93,7 @@ First review
      - B0 round 1 (runs record 018) moved 97 cells and resized 47, and passed
        the frozen and equivalence checks; ``make eco-probe`` restructures a
        NAND2 of B0 as AND2 and inverter and moves one cell, and both checks
-       pass (runs record 020)
+       pass (runs records 020 and 023)
    * - 10
      - The centre region (0.368 mm2) was too small for the lanes (about
        0.60 mm2 at 65%).

@@ -268,3 +268,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 14 density rules under their minimum
      -
+   * - 023 make signoff from a clean checkout after the notch fix
+     - sign-off of A0 and B0
+     - +0.492
+     - 0
+     - +0.203 (B0)
+     - +0.062
+     -
+     - 0
+     - same DEFs as 021 C
