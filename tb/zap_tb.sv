@@ -64,85 +64,8 @@ module zap_tb;
     localparam logic [13:0] ADDR_UPD_CYCLES = 14'h05C;
 
     // PORTS
-    logic        clk = 1'b0;
-    logic        rst_n = 1'b1;
-    logic        hclk = 1'b0;
-    logic        hresetn = 1'b1;
-    logic        pes0_valid = 1'b0;
-    logic [8:0]  pes0_wedge = '0;
-    logic [15:0] pes0_data = '0;
-    logic        pes0_ready;
-    logic        pes1_valid = 1'b0;
-    logic [8:0]  pes1_wedge = '0;
-    logic [15:0] pes1_data = '0;
-    logic        pes1_ready;
-    logic        cor_req_valid = 1'b0;
-    logic        cor_req_act = 1'b0;
-    logic [8:0]  cor_req_wedge = '0;
-    logic        cor_req_ready;
-    logic        cor_rsp_valid;
-    logic [31:0] cor_rsp_data;
-    logic        fmt_valid;
-    logic [31:0] fmt_data;
-    logic        fmt_first;
-    logic        fmt_last;
     logic        fmt_ready = 1'b0;
-    logic        hsel = 1'b0;
-    logic [1:0]  htrans = 2'b00;
-    logic        hwrite = 1'b0;
-    logic [2:0]  hsize = 3'b010;
-    logic [13:0] haddr = '0;
-    logic [31:0] hwdata = '0;
-    logic        hready;
-    logic        hreadyout;
-    logic        hresp;
-    logic [31:0] hrdata;
-    logic        irq;
-    logic        test_mode = 1'b0;
-    logic        scan_en = 1'b0;
-    logic [7:0]  scan_in = '0;
-    logic [7:0]  scan_out;
-
-    zap_engine dut (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .hclk          (hclk),
-        .hresetn       (hresetn),
-        .pes0_valid    (pes0_valid),
-        .pes0_wedge    (pes0_wedge),
-        .pes0_data     (pes0_data),
-        .pes0_ready    (pes0_ready),
-        .pes1_valid    (pes1_valid),
-        .pes1_wedge    (pes1_wedge),
-        .pes1_data     (pes1_data),
-        .pes1_ready    (pes1_ready),
-        .cor_req_valid (cor_req_valid),
-        .cor_req_act   (cor_req_act),
-        .cor_req_wedge (cor_req_wedge),
-        .cor_req_ready (cor_req_ready),
-        .cor_rsp_valid (cor_rsp_valid),
-        .cor_rsp_data  (cor_rsp_data),
-        .fmt_valid     (fmt_valid),
-        .fmt_data      (fmt_data),
-        .fmt_first     (fmt_first),
-        .fmt_last      (fmt_last),
-        .fmt_ready     (fmt_ready),
-        .hsel          (hsel),
-        .htrans        (htrans),
-        .hwrite        (hwrite),
-        .hsize         (hsize),
-        .haddr         (haddr),
-        .hwdata        (hwdata),
-        .hready        (hready),
-        .hreadyout     (hreadyout),
-        .hresp         (hresp),
-        .hrdata        (hrdata),
-        .irq           (irq),
-        .test_mode     (test_mode),
-        .scan_en       (scan_en),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out)
-    );
+    `include "zap_ports.svh"
 
     // TEST SELECTION AND CASE FILE
     string       test_name;
@@ -1311,7 +1234,8 @@ module zap_tb;
     // phase of a transfer, or before it when the number is negative; the
     // outcome is judged by the reset rules.
     task automatic reset_in_transfer(input logic [13:0] addr, input bit write, input logic [31:0] wdata,
-                                     input int which, input int after_cycles, input int length_ns);
+                                     input int which, input int after_cycles, input int length_ns,
+                                     input bit held = 1'b0);
         int          id;
         int          resp;
         if (after_cycles < 0) begin
@@ -1328,6 +1252,8 @@ module zap_tb;
             ahb_issue(addr, write, 3'b010, wdata, 2'b10, 1'b1, id);
             wait (ahb_start[id] > 0 && ahb_data_busy && ahb_data_request.id == id[7:0] || ahb_done[id]);
             repeat (after_cycles) @(posedge hclk);
+            if (held && ahb_done[id])
+                fail($sformatf("transfer to %h ended before the reset", addr));
             pulse_reset(which, length_ns);
         end
         wait (ahb_done[id]);
@@ -1356,6 +1282,7 @@ module zap_tb;
         int          resp;
         logic [31:0] value;
         int          count;
+        longint      held_from;
         pc = header(HEADER_PROGRAM);
         forever begin
             program_word = pc;
@@ -1380,7 +1307,13 @@ module zap_tb;
                     pc = pc + 3;
                 end
                 OP_READ: begin
+                    // A nonzero arg[23:8] is the least number of hclk cycles the
+                    // read must wait, which shows that it met the resource it waits for.
+                    held_from = hclk_cycle;
                     ahb_access(cases[pc + 1][13:0], 1'b0, arg[2:0], '0, int'(arg[5:4]), resp, value, arg[6]);
+                    if (arg[23:8] != 0 && hclk_cycle - held_from < longint'(arg[23:8]))
+                        fail($sformatf("read %h took %0d hclk cycles, expected a wait of at least %0d",
+                                       cases[pc + 1][13:0], hclk_cycle - held_from, arg[23:8]));
                     if (resp == RESP_OKAY)
                         check_read(cases[pc + 1][13:0], value, cases[pc + 2], cases[pc + 3]);
                     pc = pc + 4;
@@ -1443,7 +1376,8 @@ module zap_tb;
                 end
                 OP_RESET_XFER: begin
                     reset_in_transfer(cases[pc + 1][13:0], cases[pc + 2][31], cases[pc + 4],
-                                      int'(arg[1:0]), int'($signed(cases[pc + 3][7:0])), int'(cases[pc + 3][23:8]));
+                                      int'(arg[1:0]), int'($signed(cases[pc + 3][7:0])), int'(cases[pc + 3][23:8]),
+                                      cases[pc + 3][31]);
                     pc = pc + 5;
                 end
                 OP_FMT_MODE: begin

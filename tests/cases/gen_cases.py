@@ -222,11 +222,12 @@ class Case:
         if apply and size == 2 and resp in (OKAY, RETRY):
             assert self.model.reg_write(addr, u32(data)) == 'OKAY'
 
-    def read(self, addr, expected=None, mask=0xFFFFFFFF, resp=OKAY, size=2, sequential=False):
+    def read(self, addr, expected=None, mask=0xFFFFFFFF, resp=OKAY, size=2, sequential=False, held=0):
         if expected is None:
             status, expected = self.model.reg_read(addr)
             assert status == 'OKAY'
-        self.program += [(OP_READ << 24) | size | (resp << 4) | (sequential << 6), addr, u32(expected), mask]
+        assert 0 <= held < (1 << 16)
+        self.program += [(OP_READ << 24) | size | (resp << 4) | (sequential << 6) | (held << 8), addr, u32(expected), mask]
 
     def read_cor(self, act, wedge):
         """COR read judged by the bench's own record of the corrections."""
@@ -272,8 +273,9 @@ class Case:
         self.model.reset_clk()
         self.epoch += 1
 
-    def reset_in_transfer(self, which, addr, after, length_ns, write=False, data=0):
-        self.program += [(OP_RESET_XFER << 24) | which, addr, write << 31, (after & 0xFF) | (length_ns << 8), u32(data)]
+    def reset_in_transfer(self, which, addr, after, length_ns, write=False, data=0, held=False):
+        self.program += [(OP_RESET_XFER << 24) | which, addr, write << 31,
+                         (after & 0xFF) | (length_ns << 8) | (held << 31), u32(data)]
         if which & RSTN:
             self.clk_reset()
 
@@ -949,7 +951,7 @@ def tables_case():
     case.pes_reached()
     # an INV read during the learning update waits and returns the table
     case.wait_clk(1800)
-    case.read(inv_s(0, 4))
+    case.read(inv_s(0, 4), held=40)
     case.read(inv_q(1, 10))
     case.wait_done(0)
     case.wait_done(1)
@@ -1059,18 +1061,27 @@ def collide():
     return case
 
 
+def reset_case(name, seed):
+    """A case for the reset tests, with its INV table and runout profile."""
+    case = Case(name, seed, lookup=1, fmt=1)
+    table = case.inv_table(sensitivity_table(case.rng, list(range(0, 8)), 64))
+    profile = case.profile(runout_profile(case.rng, 1000))
+    return case, table, profile
+
+
+def reset_settings(case, table):
+    for act in range(2):
+        case.settings(act, 0, 0x8000, (1 << 27) - 1, 0x8000)
+        case.load_inv(act, table)
+
+
 def reset_clk():
     """rst_n alone during an update, a store, a frame and AHB transfers."""
-    case = Case("reset_clk", 91, lookup=1, fmt=1)
+    case, table, profile = reset_case("reset_clk", 91)
     rng = case.rng
-    bins = list(range(0, 8))
-    table = case.inv_table(sensitivity_table(rng, bins, 64))
-    profile = case.profile(runout_profile(rng, 1000))
 
     def setup():
-        for act in range(2):
-            case.settings(act, 0, 0x8000, (1 << 27) - 1, 0x8000)
-            case.load_inv(act, table)
+        reset_settings(case, table)
         case.write(CTRL, 3)
 
     def window():
@@ -1140,14 +1151,8 @@ def reset_clk():
 
 def reset_hclk():
     """hresetn alone in each phase of the bridge handshake (Design review, item 6)."""
-    case = Case("reset_hclk", 101, lookup=1, fmt=1)
-    rng = case.rng
-    bins = list(range(0, 8))
-    table = case.inv_table(sensitivity_table(rng, bins, 64))
-    profile = case.profile(runout_profile(rng, 1000))
-    for act in range(2):
-        case.settings(act, 0, 0x8000, (1 << 27) - 1, 0x8000)
-        case.load_inv(act, table)
+    case, table, profile = reset_case("reset_hclk", 101)
+    reset_settings(case, table)
     case.write(cor(0, 5), 0x05050505)
     case.write(cor(0, 6), 0x06060606)
     case.pes_hold()
@@ -1178,7 +1183,7 @@ def reset_hclk():
     # an INV read held by actuator 0's learning update and cut by hresetn
     # completes without effect, although the next transfer is a write
     case.wait_clk(1760)
-    case.reset_in_transfer(HRESETN, inv_q(0, 4), 12, 40)
+    case.reset_in_transfer(HRESETN, inv_q(0, 4), 30, 40, held=True)
     case.write(q256(1), 0x8000)
     case.read(inv_q(0, 4))
     case.read(inv_s(0, 4))
@@ -1207,16 +1212,10 @@ def reset_hclk():
 
 def reset_both():
     """Both resets together at their minimum lengths."""
-    case = Case("reset_both", 111, lookup=1, fmt=1)
-    rng = case.rng
-    bins = list(range(0, 8))
-    table = case.inv_table(sensitivity_table(rng, bins, 64))
-    profile = case.profile(runout_profile(rng, 1000))
+    case, table, profile = reset_case("reset_both", 111)
 
     def setup():
-        for act in range(2):
-            case.settings(act, 0, 0x8000, (1 << 27) - 1, 0x8000)
-            case.load_inv(act, table)
+        reset_settings(case, table)
         case.write(CTRL, 3)
 
     setup()
