@@ -7,19 +7,8 @@ out=${XRESET_OUT:-build/xreset}
 orders=(together hclk_late clk_first)
 
 mkdir -p "$out"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 filelist=$out/files.f
-{
-    echo "-DFUNCTIONAL"
-    echo "+incdir+$rtl"
-    for size in 512x32 64x64 256x48 256x16; do
-        echo "$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-    done
-    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "tb/sim_models/sg13g2_slgcp_1.v"
-    ls "$rtl"/*.sv
-    echo "tb/zap_xreset_tb.sv"
-} > "$filelist"
+tb/files.sh "$rtl" tb/zap_xreset_tb.sv > "$filelist"
 
 passed=0
 failed=0
