@@ -277,3 +277,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - same DEFs as 021 C
+   * - 024 clock spread and gate copies (trials, tree unchanged)
+     - clock tree on the placed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - clk arrivals 0.473 ns apart at placement, 0.485 at best with gate copies
