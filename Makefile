@@ -45,7 +45,8 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a final database, for
 # A0 at 8.70 ns and B0 at 8.33 ns. The footprint check then looks for any shape of the
-# GDS or the LEF in the notch.
+# GDS or the LEF in the notch. The views check holds the LEF's and each Liberty's ports
+# to the netlist's, and each Liberty model's port slack to the block's own at its corner.
 define write_views
 	@mkdir -p $(1)
 	cp $(2) $(1)/zap_engine.gds
@@ -55,6 +56,16 @@ define write_views
 	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || { tail -5 $(1)/views_$$corner.log; exit 1; }; \
 	done
 	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
+	python3 flow/check_views.py ports $(1)
+	for corner in slow typ fast; do \
+	    for side in flat model; do \
+	        CORNER=$$corner SIDE=$$side CLK_PERIOD=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	            SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram VIEWS_DIR=$(1) ODB_FILE=$(3) \
+	            $(ROUTER_RUN) flow/check_views.tcl > $(1)/check/$${corner}_$$side.log 2>&1 \
+	            || { tail -5 $(1)/check/$${corner}_$$side.log; exit 1; }; \
+	    done; \
+	done
+	python3 flow/check_views.py slack $(1)
 	ls -l $(1)
 endef
 

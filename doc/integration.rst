@@ -86,8 +86,16 @@ abstract, a Liberty timing model for each corner (each written in a session
 with that corner alone), the netlist, SPEF for each corner and the SDC, under
 ``build/views``. ``make views-b0`` writes the same for the B0 database, with
 the main clock at 8.33 ns, under ``build/views_b0``. The two revisions share
-the outline, pins, pin order, grid and clock tree. These views have not been
-checked against the SoC's tools.
+the outline, pins, pin order, grid and clock tree.
+
+The Liberty models give the clock insertion delay as clock tree path arcs on
+``clk`` and ``hclk``, which a timer applies only with propagated clocks. Both
+targets also check the views against each other: the ports of the LEF and of
+each Liberty model must equal the netlist's, and at each corner the setup and
+hold slack of every data port through the Liberty model, in a wrapper, must
+come within 10 ps of the block's own timing on the views' SPEF under the same
+port constraints (``flow/check_views.py``). The views have not been read by
+the SoC's own tools.
 
 Scan
 ----
