@@ -286,3 +286,12 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      - clk arrivals 0.473 ns apart at placement, 0.485 at best with gate copies
+   * - 025 make signoff with the views check
+     - sign-off of A0 and B0
+     - +0.492
+     - 0
+     - +0.203 (B0)
+     - +0.062
+     -
+     - 0
+     - same DEFs as 021 C
