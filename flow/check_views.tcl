@@ -3,20 +3,11 @@
 # Liberty model inside a wrapper (SIDE model), at one corner each, under the same port
 # constraints. flow/check_views.py compares the two tables.
 set corner $::env(CORNER)
-set platform $::env(PLATFORM_DIR)
 set views_dir $::env(VIEWS_DIR)
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $views $corner] cell_view macro_view
-read_liberty $platform/lib/$cell_view.lib
+set read_macros [expr {$::env(SIDE) eq "flat"}]
+source [file dirname [info script]]/corner_libraries.tcl
 
 if {$::env(SIDE) eq "flat"} {
-    foreach macro {512x32 64x64 256x48 256x16} {
-        read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_view.lib
-    }
     read_db $::env(ODB_FILE)
     read_spef $views_dir/zap_engine_$cell_view.spef
 } else {

@@ -5,16 +5,8 @@
 set corner $::env(CORNER)
 set platform $::env(PLATFORM_DIR)
 set out $::env(VIEWS_DIR)
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $views $corner] cell_view macro_view
-read_liberty $platform/lib/$cell_view.lib
-foreach macro {512x32 64x64 256x48 256x16} {
-    read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_view.lib
-}
+set read_macros 1
+source [file dirname [info script]]/corner_libraries.tcl
 read_db $::env(ODB_FILE)
 
 set ::clock_tree_built 1
