@@ -53,5 +53,9 @@ off the update (100 ``clk`` cycles after the last PES instead of 1,800 and 1,760
 0 and 4,000 for the cut read), the run failed. This closes the bench weakness of
 record 009 on these two collisions.
 
+A later commit moved the corner libraries into ``flow/corner_libraries.tcl``. The A0
+views written with it from this run's database were byte for byte the same, and the
+views check gave the same figures; ``make signoff`` was not run again for it.
+
 What this run leaves out: layer density (record 022), glitch power, the rtl check's
 compare points that rest on random cycles, and the SoC's own tools reading the views.
