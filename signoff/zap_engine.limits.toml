@@ -97,3 +97,9 @@ max = 7486
 [[goal]]
 figure = "bench_lookup_cycles"
 max = 4
+
+# OUTLINE
+# Frozen at the RTL freeze: the bounding box of the L, 2,426.88 by 1,617.84 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3926304
