@@ -86,6 +86,22 @@ Units
 built with ``LANES = 2``. With one lane the update takes about 2,900 cycles
 and both actuators land in about 9,200 cycles, over the throughput targets.
 
+Size
+~~~~
+
+The statement of work estimates about 33,000 cells. One lane comes nearest
+that figure (32,209 cells after synthesis) but lands in about 9,200 cycles
+against 7,486, so we build two lanes. The planned size is therefore the
+measured two-lane figure, 48,867 cells after synthesis (5,973 flops), about
+1.5 times the estimate, because each lane carries four 32 x 16 multipliers
+with registered products and about 840 flops that the estimate did not count
+(runs record 001).
+
+The cell ceiling of the sign-off limits is 66,000 cells, twice the estimate,
+because synthesis settings alone move the count by half. Sign-off bars a
+synthesized netlist above 1.5 times the ceiling (99,000 cells), and the
+synthesized design stays under the ceiling itself.
+
 Memories
 --------
 
