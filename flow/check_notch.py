@@ -58,9 +58,9 @@ def check_lef(lef_path, notch, faults):
                 faults.append(f"LEF pin {pin} in the notch")
 
 
-# Cells at the ends of the rows along the notch's west edge carry NWell and implants
-# up to 0.24 um past their outline, which the integration notes give the SoC.
-CELL_LAYER_REACH = 0.25
+# The boundary layer holds the die, which is the bounding box of the L. The LEF's
+# OVERLAP polygon gives the L itself.
+BOUNDARY = (189, 4)
 
 
 def check_gds(gds_path, notch, faults):
@@ -70,7 +70,7 @@ def check_gds(gds_path, notch, faults):
     box = kdb.DBox(*notch).to_itype(layout.dbu)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.datatype == 4:
+        if (info.layer, info.datatype) == BOUNDARY:
             continue
         region = kdb.Region(top.begin_shapes_rec_touching(index, box)) & kdb.Region(box)
         region.merge()
@@ -78,13 +78,8 @@ def check_gds(gds_path, notch, faults):
             continue
         name = LAYER_NAMES.get(info.layer, "layer")
         depth = max(min(piece.bbox().right - box.left, piece.bbox().top - box.bottom) for piece in region.each()) * layout.dbu
-        wiring = name.startswith(("Metal", "Via", "TopMetal", "TopVia"))
-        text = (f"GDS {name} {info}: {region.count()} shapes in the notch, {region.area() * layout.dbu ** 2:.3f} um2, "
-                f"up to {depth:.3f} um past its edges")
-        if wiring or depth > CELL_LAYER_REACH:
-            faults.append(text)
-        else:
-            print("  allowed: " + text)
+        faults.append(f"GDS {name} {info}: {region.count()} shapes in the notch, {region.area() * layout.dbu ** 2:.3f} um2, "
+                      f"up to {depth:.3f} um past its edges")
 
 
 def main():

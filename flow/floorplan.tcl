@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
 
 # ROWS
-# Rows that reach into the notch are cut back to its west edge. So is the row right
+# Rows that reach into the notch end one site short of its west edge, because the
+# NWell and pSD of a row's last cell reach 0.24 um past the cell. So does the row right
 # under the notch, whose top rail the grid's vias could not reach past the blockage.
-set row_end [to_dbu $notch_x0]
+set row_end [expr {[to_dbu $notch_x0] - [to_dbu [site_width]]}]
 set row_floor [to_dbu [expr {$notch_y0 - [row_height]}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
