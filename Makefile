@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 eco-probe signoff help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation eco-probe signoff help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -45,8 +45,8 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a final database, for
 # A0 at 8.70 ns and B0 at 8.33 ns. The footprint check then looks for any shape of the
-# GDS or the LEF in the notch. The views check holds the LEF's and each Liberty's ports
-# to the netlist's, and each Liberty model's port slack to the block's own at its corner.
+# GDS or the LEF in the notch, and the ports check holds the LEF's and each Liberty's
+# ports to the netlist's.
 define write_views
 	@mkdir -p $(1)
 	cp $(2) $(1)/zap_engine.gds
@@ -57,15 +57,6 @@ define write_views
 	done
 	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
 	python3 flow/check_views.py ports $(1)
-	for corner in slow typ fast; do \
-	    for side in flat model; do \
-	        CORNER=$$corner SIDE=$$side CLK_PERIOD=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	            SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram VIEWS_DIR=$(1) ODB_FILE=$(3) \
-	            $(ROUTER_RUN) flow/check_views.tcl > $(1)/check/$${corner}_$$side.log 2>&1 \
-	            || { tail -5 $(1)/check/$${corner}_$$side.log; exit 1; }; \
-	    done; \
-	done
-	python3 flow/check_views.py slack $(1)
 	ls -l $(1)
 endef
 
@@ -74,6 +65,37 @@ views: $(FLOW_BUILD)/defs/6_final.def
 
 views-b0: $(B0_BUILD)/6_final.def
 	$(call write_views,build/views_b0,$(B0_BUILD)/6_final.gds,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
+
+# VIEWS AGAINST SIGN-OFF
+# Each Liberty model's port slack, in a wrapper, against the same ports timed flat on
+# sign-off's own parasitics of that corner, and each view's SPEF against sign-off's.
+# Both read a whole sign-off run's folder, so they run after it.
+define check_views
+	@mkdir -p $(1)/check
+	for corner in slow typ fast; do \
+	    for side in flat model; do \
+	        CORNER=$$corner SIDE=$$side CLK_PERIOD=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	            SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram VIEWS_DIR=$(1) ODB_FILE=$(2) SIGNOFF_OUT=$(abspath $(4)) \
+	            $(ROUTER_RUN) flow/check_views.tcl > $(1)/check/$${corner}_$$side.log 2>&1 \
+	            || { tail -5 $(1)/check/$${corner}_$$side.log; exit 1; }; \
+	    done; \
+	done
+	python3 flow/check_views.py slack $(1)
+	python3 flow/check_views.py spef $(1) $(4)
+endef
+
+# FLOW AGAINST SIGN-OFF
+# The flow's own endpoint slack on its extraction, against sign-off's, on the 100 worst
+# setup ends at the slow corner and hold ends at the fast one.
+correlation:
+	python3 flow/correlation.py $(FLOW_BUILD)/reports/6_final_8.70 build/signoff_full 8.70
+	python3 flow/correlation.py $(B0_BUILD)/reports/6_final_$(B0_PERIOD) build/signoff_b0 $(B0_PERIOD)
+
+views-check:
+	$(call check_views,build/views,$(ORFS_RESULTS)/6_final.odb,8.70,build/signoff_full)
+
+views-check-b0:
+	$(call check_views,build/views_b0,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD),build/signoff_b0)
 
 # B0 PROBE
 # One gate of B0 restructured and one cell moved, judged by B0's frozen and
@@ -90,4 +112,4 @@ eco-probe: $(B0_BUILD)/6_final.def
 signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0
-	$(MAKE) --no-print-directory eco-probe
+	$(MAKE) --no-print-directory views-check views-check-b0 correlation eco-probe

@@ -6,6 +6,8 @@ from pathlib import Path
 CORNERS = {"slow": "sg13g2_stdcell_slow_1p08V_125C", "typ": "sg13g2_stdcell_typ_1p20V_25C",
            "fast": "sg13g2_stdcell_fast_1p32V_m40C"}
 TOLERANCE_NS = 0.010
+SPEF_TOLERANCE = 0.03
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def netlist_ports(path):
@@ -103,9 +105,62 @@ def check_slack(views):
     return faults
 
 
+def spef_totals(path):
+    scale = None
+    names = {}
+    nets = set()
+    capacitance = 0.0
+    resistance = 0.0
+    section = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if line.startswith("*C_UNIT"):
+                scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2]]
+            elif section == "*NAME_MAP" and len(words) == 2 and words[0].startswith("*"):
+                names[words[0]] = words[1]
+            elif line.startswith("*NAME_MAP"):
+                section = "*NAME_MAP"
+            elif line.startswith("*D_NET"):
+                nets.add(names.get(words[1], words[1]))
+                capacitance += float(words[2])
+            elif line.startswith(("*CONN", "*CAP", "*RES", "*END")):
+                section = words[0]
+            elif section == "*RES" and line[:1].isdigit():
+                resistance += float(words[3])
+    if scale is None or not nets:
+        raise SystemExit(f"check_views: no C_UNIT or no nets in {path}")
+    return nets, capacitance * scale, resistance
+
+
+def check_spef(views, signoff):
+    faults = []
+    for corner, cell_view in CORNERS.items():
+        view = spef_totals(views / f"zap_engine_{cell_view}.spef")
+        reference = spef_totals(signoff / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef")
+        missing = reference[0] - view[0]
+        if missing:
+            faults.append(f"{corner}: {len(missing)} of sign-off's nets not in the view, such as {sorted(missing)[0]}")
+        for label, a, b in (("capacitance", view[1], reference[1]), ("resistance", view[2], reference[2])):
+            if abs(a / b - 1) > SPEF_TOLERANCE:
+                faults.append(f"{corner}: total {label} {a:.1f} in the view, {b:.1f} in sign-off's SPEF")
+        extra = sorted(view[0] - reference[0])
+        print(f"check_views: {corner}, {len(view[0])} nets ({len(extra)} not in sign-off's: {' '.join(extra[:5])}), "
+              f"capacitance {view[1]:.1f} pF against {reference[1]:.1f} pF, "
+              f"resistance {view[2] / 1e3:.1f} kohm against {reference[2] / 1e3:.1f} kohm")
+    return faults
+
+
 def main():
     step, views = sys.argv[1], Path(sys.argv[2])
-    faults = check_ports(views) if step == "ports" else check_slack(views)
+    if step == "ports":
+        faults = check_ports(views)
+    elif step == "slack":
+        faults = check_slack(views)
+    elif step == "spef":
+        faults = check_spef(views, Path(sys.argv[3]))
+    else:
+        raise SystemExit(f"check_views: unknown step {step}")
     for fault in faults[:20]:
         print(f"  {fault}")
     print(f"{'PASS' if not faults else 'FAIL'} check_views {step}: {len(faults)} faults")

@@ -1,7 +1,7 @@
 # PORT SLACK THROUGH THE HAND-OFF VIEWS
-# Run once on the routed database with the views' own SPEF (SIDE flat) and once on the
-# Liberty model inside a wrapper (SIDE model), at one corner each, under the same port
-# constraints. flow/check_views.py compares the two tables.
+# Run once on the routed database with sign-off's own SPEF of the corner (SIDE flat) and
+# once on the Liberty model inside a wrapper (SIDE model), at one corner each, under the
+# same port constraints. flow/check_views.py compares the two tables.
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 set read_macros [expr {$::env(SIDE) eq "flat"}]
@@ -9,7 +9,7 @@ source [file dirname [info script]]/corner_libraries.tcl
 
 if {$::env(SIDE) eq "flat"} {
     read_db $::env(ODB_FILE)
-    read_spef $views_dir/zap_engine_$cell_view.spef
+    read_spef $::env(SIGNOFF_OUT)/parasitics/[string map {sg13g2_stdcell_ ""} $cell_view].spef
 } else {
     read_liberty $views_dir/zap_engine_$cell_view.lib
     read_verilog $views_dir/check/wrapper.v

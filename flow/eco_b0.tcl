@@ -17,11 +17,15 @@ foreach {corner cell_view macro_view} {
 # A0 DATABASE AT THE B0 PERIOD
 # The constraints are the frozen ones, read with CLK_PERIOD at 8.33 ns. scan_en and
 # test_mode stay free as in the flow, so shift paths keep their hold repair.
+# The constraints are read once the wires are extracted, because port budgets count
+# from the tree's mean arrival, which they compute when read.
 read_db $::env(A0_ODB)
+source $platform/setRC.tcl
+source $::env(ZAP_FLOW)/extraction.tcl
+source $::env(ZAP_FLOW)/global_route.tcl
+extract_at_corner slow $::env(ECO_RESULTS)/a0_slow.spef
 set ::clock_tree_built 1
 read_sdc $::env(ZAP_SDC)
-source $platform/setRC.tcl
-source $::env(ZAP_FLOW)/global_route.tcl
 
 # FROZEN CLOCK TREE
 # The tree's cells and nets are kept from every repair, and its cells are locked in

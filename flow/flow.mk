@@ -135,7 +135,7 @@ $(FLOW_BUILD)/defs/5_1_grt.def: $(FLOW_BUILD)/grt.stamp
 grt: $(FLOW_BUILD)/defs/5_1_grt.def
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl flow/load_limits.tcl tools/routed_repair.tcl
+ROUTE_INPUTS = $(GRT_INPUTS) $(FLOW_BUILD)/defs/5_1_grt.def flow/route_eco.tcl flow/extraction.tcl tools/routed_repair.tcl
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/defs/5_1_grt.def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),)
 
@@ -179,7 +179,7 @@ $(B0_BUILD)/6_final.def: $(FLOW_BUILD)/eco.stamp
 	rm -rf $(B0_BUILD) $(B0_RESULTS) $(ORFS_WORK)/logs/ihp-sg13g2/zap_engine/b0
 	mkdir -p $(B0_BUILD)/reports $(B0_RESULTS)
 	$(REPORT_ENV) CLK_PERIOD=$(B0_PERIOD) ZAP_MODE=flow A0_ODB=$(ORFS_RESULTS)/6_final.odb ECO_RESULTS=$(B0_RESULTS) \
-	    RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules FILL_CELLS="$(FILL_CELLS)" ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+	    FILL_CELLS="$(FILL_CELLS)" ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
 	    $(ROUTER_RUN) flow/eco_b0.tcl > $(B0_BUILD)/reports/eco.log 2>&1 || { tail -20 $(B0_BUILD)/reports/eco.log; exit 1; }
 	grep "$(ECO_LOG_LINES)" $(B0_BUILD)/reports/eco.log
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc

@@ -12,10 +12,11 @@ foreach macro {512x32 64x64 256x48 256x16} {
     read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_view.lib
 }
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(ZAP_SDC)
 source $platform/setRC.tcl
+source $::env(ZAP_FLOW)/extraction.tcl
 
+# The constraints come after the parasitics, because port budgets count from the
+# tree's mean arrival, which they compute when read.
 switch $::env(PARASITICS) {
     placement {
         estimate_parasitics -placement
@@ -26,11 +27,11 @@ switch $::env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extraction {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $::env(REPORT).spef
-        read_spef $::env(REPORT).spef
+        extract_at_corner $corner $::env(REPORT).spef
     }
 }
+set ::clock_tree_built 1
+read_sdc $::env(ZAP_SDC)
 
 # SLACK
 set check [expr {$corner eq "slow" ? "max" : "min"}]
@@ -89,3 +90,11 @@ puts $report [join $lines \n]
 close $report
 report_checks -path_delay $check -group_path_count 5 -format end
 report_checks -path_delay $check -fields {slew cap fanout}
+
+# ENDPOINT SLACK
+# Every endpoint's worst slack, which flow/correlation.py holds against sign-off's.
+set ends [open [file rootname $::env(REPORT)].ends w]
+foreach path [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $ends [format "%s\t%.6f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $ends

@@ -8,16 +8,16 @@ set out $::env(VIEWS_DIR)
 set read_macros 1
 source [file dirname [info script]]/corner_libraries.tcl
 read_db $::env(ODB_FILE)
+source $platform/setRC.tcl
+source $::env(ZAP_FLOW)/extraction.tcl
 
+# PARASITICS
+# Extracted at sign-off's corner, before the constraints, since port budgets count from
+# the tree's mean arrival, which they compute when read.
+extract_at_corner $corner $out/zap_engine_$cell_view.spef
 set ::clock_tree_built 1
 read_sdc $::env(ZAP_SDC)
 set_drive 0 [all_inputs]
-source $platform/setRC.tcl
-
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/zap_engine_$cell_view.spef
-read_spef $out/zap_engine_$cell_view.spef
 
 # TIMING MODEL
 write_timing_model -library_name zap_engine_$corner $out/zap_engine_$cell_view.lib
