@@ -1,19 +1,24 @@
 # REPAIR ON THE ROUTED WIRES
-# Setup and hold are repaired on extracted wires, the changed nets are routed again and
-# rounds that lose are undone. The extraction is nominal, while sign-off reads the slow
-# corner with its maximum RC about 0.27 ns worse, so setup keeps 0.3 ns in hand, and
-# its fast corner read hold up to 0.18 ns worse, so hold keeps 0.25 ns.
-set extract_args [list -ext_model_file $::env(RCX_RULES)]
-repair_routed_timing -rounds 4 -setup_margin 0.3 -hold_margin 0.25 \
-    -extract_args $extract_args -route_args $::all_args
+# Setup, hold and limits are repaired on extracted wires at sign-off's corners, the
+# changed nets are routed again and rounds that lose are undone. One extraction serves
+# every corner of a session, so setup and limits are repaired on the slow corner's
+# capacitance and hold on the fast one's, and setup is then checked on the slow one
+# again. Both aim at 2% of the period, the bound within which the flow's timing is held
+# to sign-off's (specification, section Timing closure).
+set period [get_property [get_clocks clk] period]
+set margin [expr {0.02 * $period}]
+set slow_rules [list -ext_model_file [corner_rules slow $::env(RESULTS_DIR)/rcx_slow.rules]]
+set fast_rules [list -ext_model_file [corner_rules fast $::env(RESULTS_DIR)/rcx_fast.rules]]
+puts [format "routed_repair: setup and hold margin %.3f ns" $margin]
 
-# Slew and load come second, with a fifth of each limit in hand, since sign-off read
-# loads up to 6% higher. Given together with hold, the rounds went to the limits and
-# hold was left at -0.19 ns (runs record 017).
-# The repair mends loads only where a limit is broken, and sign-off's slow corner reads
-# 1.12 times the extracted capacitance. So every output whose net is above its limit
-# over 1.12 gets that lower limit first (runs record 021).
-source $::env(ZAP_FLOW)/load_limits.tcl
-repair_routed_timing -rounds 4 -skip_hold -setup_margin 0.3 \
+repair_routed_timing -rounds 4 -skip_hold -setup_margin $margin \
+    -extract_args $slow_rules -route_args $::all_args
+
+repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $margin \
+    -extract_args $fast_rules -route_args $::all_args
+
+# Slew and load come last, with a fifth of each limit in hand. Given together with
+# hold, the rounds went to the limits and hold was left at -0.19 ns (runs record 017).
+repair_routed_timing -rounds 4 -skip_hold -setup_margin $margin \
     -design_args {-slew_margin 20 -cap_margin 20} \
-    -extract_args $extract_args -route_args $::all_args
+    -extract_args $slow_rules -route_args $::all_args

@@ -25,7 +25,7 @@ export CTS_GATED_TOOL_ARGS = -no_timing
 # The router's own repair on extracted wires, sourced by flow/route_eco.tcl.
 export ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
 # The lines of the B0 round's log that give its rounds' slack.
-ECO_LOG_LINES := eco_b0:\|load_limits:\|RCX-091[0-2]
+ECO_LOG_LINES := eco_b0:\|RCX-091[0-2]
 
 # SIMULATION AND EQUIVALENCE
 SIM_EXE := poppy
