@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation eco-probe signoff help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation eco-probe signoff worst-paths help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -14,6 +14,7 @@ help:
 	@echo "make synth | floorplan | place   flow stages into build/"
 	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
+	@echo "make worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70   five worst setup and hold paths of a whole sign-off run"
 
 # MODEL
 model-test:
@@ -113,3 +114,27 @@ signoff: model-test xreset bench final floorplan-check scan-flush views eco view
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0
 	$(MAKE) --no-print-directory views-check views-check-b0 correlation eco-probe
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)
+
+# WORST PATHS
+# The five worst setup paths at the slow corner and hold paths at the fast corner of a
+# whole sign-off run, timed again on the run's own database, parasitics and libraries
+# and held to its own slacks, as tables for its runs record.
+SIGNOFF_OUT ?= build/signoff_full
+PERIOD ?= 8.70
+WORST_PATHS_DIR = build/worst_paths/$(notdir $(patsubst %/,%,$(SIGNOFF_OUT)))
+TIMER_RUN := openroad -no_init -threads 4 -exit
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	rm -f $(WORST_PATHS_DIR)/*.rpt $(WORST_PATHS_DIR)/worst_paths.rst
+	for pair in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
+	    corner=$${pair%:*}; \
+	    SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner PATH_DELAY=$${pair#*:} ZAP_MODE=func SIGNOFF_CLK_PERIOD=$(PERIOD) \
+	        ZAP_SDC=$(abspath constraints/zap_engine.sdc) REPORT=$(WORST_PATHS_DIR)/$$corner.rpt \
+	        $(TIMER_RUN) flow/worst_paths.tcl > $(WORST_PATHS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(WORST_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 flow/worst_paths.py $(SIGNOFF_OUT) $(WORST_PATHS_DIR) --period $(PERIOD) --out $(WORST_PATHS_DIR)/worst_paths.rst
+	@echo "worst-paths: $(WORST_PATHS_DIR)/worst_paths.rst"
