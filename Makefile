@@ -46,8 +46,9 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a final database, for
 # A0 at 8.70 ns and B0 at 8.33 ns. The footprint check then looks for any shape of the
-# GDS or the LEF in the notch, and the ports check holds the LEF's and each Liberty's
-# ports to the netlist's.
+# GDS or the LEF in the notch, the ports check holds the LEF's and each Liberty's ports
+# to the netlist's, and the pins check the LEF's port rectangles to the GDS's labelled
+# pin shapes.
 define write_views
 	@mkdir -p $(1)
 	cp $(2) $(1)/zap_engine.gds
@@ -58,6 +59,7 @@ define write_views
 	done
 	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
 	python3 flow/check_views.py ports $(1)
+	python3 flow/check_views.py pins $(1) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 	ls -l $(1)
 endef
 

@@ -94,8 +94,10 @@ targets also check the views against each other: the ports of the LEF and of
 each Liberty model must equal the netlist's, and at each corner the setup and
 hold slack of every data port through the Liberty model, in a wrapper, must
 come within 10 ps of the block's own timing on the views' SPEF under the same
-port constraints (``flow/check_views.py``). The views have not been read by
-the SoC's own tools.
+port constraints (``flow/check_views.py``). Every port rectangle of the LEF
+must also be a pin shape of the same layer in the GDS, labelled with the pin's
+name, and every labelled pin shape of the GDS must be a LEF port. The views
+have not been read by the SoC's own tools.
 
 Scan
 ----

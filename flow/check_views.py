@@ -3,6 +3,8 @@ import re
 import sys
 from pathlib import Path
 
+import klayout.db as kdb
+
 CORNERS = {"slow": "sg13g2_stdcell_slow_1p08V_125C", "typ": "sg13g2_stdcell_typ_1p20V_25C",
            "fast": "sg13g2_stdcell_fast_1p32V_m40C"}
 TOLERANCE_NS = 0.010
@@ -67,6 +69,140 @@ def check_ports(views):
     lines.append("endmodule")
     (check / "wrapper.v").write_text("\n".join(lines) + "\n")
     print(f"check_views: {len(reference)} ports in the netlist, {len(faults)} differences in the LEF and Liberty")
+    return faults
+
+
+def map_layers(path):
+    stack, pins, labels = [], {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise SystemExit(f"check_views: unparsed line in {path}: {line}")
+        name, purposes, layer, datatype = words[0], words[1].split(","), int(words[2]), int(words[3])
+        if "VIA" in purposes and datatype == 0:
+            stack.append((name, (layer, datatype)))
+        elif purposes == ["PIN", "LEFPIN"]:
+            pins[name] = (layer, datatype)
+        elif name == "NAME" and words[1].endswith("/PIN"):
+            labels[words[1][:-4]] = (layer, datatype)
+    if not pins or set(pins) != set(labels):
+        raise SystemExit(f"check_views: {path} gives pin datatypes for {sorted(pins)} and labels for {sorted(labels)}")
+    return stack, pins, labels
+
+
+def lef_pin_rects(path, dbu):
+    text = Path(path).read_text()
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        use = re.search(r"USE (\w+)", body)
+        rects = []
+        layer = None
+        for block in re.findall(r"^    PORT\n(.*?)^    END\n", body, re.M | re.S):
+            for line in block.splitlines():
+                words = line.replace(";", " ").split()
+                if words and words[0] == "LAYER":
+                    layer = words[1]
+                elif words and words[0] == "RECT" and len(words) == 5:
+                    rects.append((layer, kdb.Box(*(round(float(value) / dbu) for value in words[1:]))))
+                elif words:
+                    raise SystemExit(f"check_views: unparsed port line of {name} in {path}: {line.strip()}")
+        pins[name] = (use.group(1) if use else "SIGNAL", rects)
+    if not pins:
+        raise SystemExit(f"check_views: no PIN in {path}")
+    return pins
+
+
+def joined(layout, top, stack, layer, seeds):
+    # Straps of one supply joined through the via and metal below them, to a fixed point
+    names = [name for name, _ in stack]
+    level = names.index(layer)
+    if level < 2:
+        return kdb.Region(seeds)
+    metal, via, below = (kdb.Region(top.begin_shapes_rec(layout.layer(*stack[index][1])))
+                         for index in (level, level - 1, level - 2))
+    metal.merge()
+    net = metal.interacting(kdb.Region(seeds))
+    while True:
+        grown = metal.interacting(via.interacting(below.interacting(via.interacting(net)))) + net
+        grown.merge()
+        if grown.count() == net.count():
+            return net
+        net = grown
+
+
+def check_pins(views, map_path):
+    faults = []
+    stack, pin_layers, label_layers = map_layers(map_path)
+    layout = kdb.Layout()
+    layout.read(str(views / "zap_engine.gds"))
+    if len(layout.top_cells()) != 1:
+        raise SystemExit(f"check_views: the GDS has {len(layout.top_cells())} top cells")
+    top = layout.top_cell()
+    lef = lef_pin_rects(views / "zap_engine.lef", layout.dbu)
+
+    # PIN SHAPES AND THEIR LABELS
+    shapes = {}
+    for layer, (number, datatype) in pin_layers.items():
+        index = layout.find_layer(number, datatype)
+        for shape in top.shapes(index).each() if index is not None else []:
+            polygon = shape.polygon
+            if polygon is None or not polygon.is_box():
+                faults.append(f"GDS {layer} pin shape {shape} is not a rectangle")
+                continue
+            shapes[(layer, polygon.bbox())] = set()
+    labels = 0
+    for layer, (number, datatype) in label_layers.items():
+        index = layout.find_layer(number, datatype)
+        for shape in top.shapes(index).each() if index is not None else []:
+            if not shape.is_text():
+                continue
+            labels += 1
+            point = shape.text.trans.disp
+            owners = [key for key in shapes if key[0] == layer and key[1].contains(point)]
+            for key in owners:
+                shapes[key].add(shape.text_string)
+            if not owners:
+                faults.append(f"GDS label {shape.text_string} on {layer} at {point} lies on no pin shape")
+            elif shape.text_string not in lef:
+                faults.append(f"GDS label {shape.text_string} on {layer} at {point} is no LEF pin")
+
+    # LEF PORTS AGAINST THE GDS
+    # The GDS labels one strap of each supply. Its other straps are named by the grid
+    # that joins them to the labelled one, since LVS reads the supply as that one net.
+    rects = 0
+    for name, (use, ports) in sorted(lef.items()):
+        if not ports:
+            faults.append(f"LEF pin {name} has no port rectangle")
+        supply = {}
+        for layer, box in ports:
+            rects += 1
+            key = (layer, box)
+            if layer not in pin_layers:
+                faults.append(f"LEF pin {name}: layer {layer} has no pin datatype in the map")
+            elif key not in shapes:
+                faults.append(f"LEF pin {name}: no {layer} pin shape at {box.to_dtype(layout.dbu)} in the GDS")
+            elif shapes[key] - {name}:
+                faults.append(f"LEF pin {name}: the {layer} pin shape at {box.to_dtype(layout.dbu)} is labelled {sorted(shapes[key])}")
+            elif name not in shapes[key] and use in ("POWER", "GROUND"):
+                supply.setdefault(layer, []).append(box)
+            elif name not in shapes[key]:
+                faults.append(f"LEF pin {name}: the {layer} pin shape at {box.to_dtype(layout.dbu)} has no label")
+        for layer, boxes in supply.items():
+            seeds = [box for (other, box), names in shapes.items() if other == layer and name in names]
+            net = joined(layout, top, stack, layer, seeds) if seeds else kdb.Region()
+            for box in boxes:
+                if net.interacting(kdb.Region(box)).is_empty():
+                    faults.append(f"LEF pin {name}: the {layer} pin shape at {box.to_dtype(layout.dbu)} "
+                                  f"has no label and is not joined to one of {name}")
+    claimed = {(layer, box) for _, ports in lef.values() for layer, box in ports}
+    for (layer, box), names in shapes.items():
+        if (layer, box) not in claimed:
+            faults.append(f"GDS {layer} pin shape at {box.to_dtype(layout.dbu)} ({', '.join(sorted(names)) or 'no label'}) "
+                          f"is no LEF port")
+    print(f"check_views: {len(lef)} LEF pins with {rects} port rectangles, {len(shapes)} GDS pin shapes "
+          f"with {labels} labels, {len(faults)} differences")
     return faults
 
 
@@ -152,15 +288,19 @@ def check_spef(views, signoff):
 
 
 def main():
+    if len(sys.argv) < 3 or sys.argv[1] not in ("ports", "pins", "slack", "spef") or \
+            (sys.argv[1] in ("pins", "spef")) != (len(sys.argv) == 4):
+        sys.exit("usage: check_views.py ports|slack VIEWS, check_views.py pins VIEWS LAYER_MAP, "
+                 "or check_views.py spef VIEWS SIGNOFF_OUT")
     step, views = sys.argv[1], Path(sys.argv[2])
     if step == "ports":
         faults = check_ports(views)
+    elif step == "pins":
+        faults = check_pins(views, sys.argv[3])
     elif step == "slack":
         faults = check_slack(views)
-    elif step == "spef":
-        faults = check_spef(views, Path(sys.argv[3]))
     else:
-        raise SystemExit(f"check_views: unknown step {step}")
+        faults = check_spef(views, Path(sys.argv[3]))
     for fault in faults[:20]:
         print(f"  {fault}")
     print(f"{'PASS' if not faults else 'FAIL'} check_views {step}: {len(faults)} faults")
