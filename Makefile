@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation eco-probe signoff worst-paths help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation clock-insertion eco-probe signoff worst-paths help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -13,6 +13,7 @@ help:
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
 	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
+	@echo "make clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70   clock arrival and skew of a sign-off run at each corner"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
 	@echo "make worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70   five worst setup and hold paths of a whole sign-off run"
 
@@ -100,6 +101,31 @@ views-check:
 views-check-b0:
 	$(call check_views,build/views_b0,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD),build/signoff_b0)
 
+# CLOCK INSERTION
+# Least, mean and largest arrival of clk and hclk at the flops and the SRAMs, and the
+# skew, from a whole sign-off run's database, libraries and SPEF at each corner. Its
+# database was written by the open OpenROAD, which alone reads it.
+SIGNOFF_OUT ?= build/signoff_full
+PERIOD ?= 8.70
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+INSERTION_DIR = build/clock_insertion/$(notdir $(abspath $(SIGNOFF_OUT)))
+
+clock-insertion:
+	@mkdir -p $(INSERTION_DIR)
+	rm -f $(INSERTION_DIR)/*.tsv $(INSERTION_DIR)/table.txt
+	for corner in $(SIGNOFF_CORNERS); do \
+	    SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
+	        ZAP_MODE=func SIGNOFF_CLK_PERIOD=$(PERIOD) TABLE=$(INSERTION_DIR)/$$corner.tsv \
+	        openroad -no_splash -no_init -threads 4 -exit flow/clock_insertion.tcl > $(INSERTION_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(INSERTION_DIR)/$$corner.log; exit 1; }; \
+	done
+	{ echo "Clock arrival in ns, $(abspath $(SIGNOFF_OUT)), func at $(PERIOD) ns"; \
+	  printf "%-16s %-5s %-6s %5s %7s %7s %7s %7s\n" corner clock sinks count least mean largest skew; \
+	  for corner in $(SIGNOFF_CORNERS); do \
+	      awk -F'\t' '{ printf "%-16s %-5s %-6s %5d %7s %7s %7s %7s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $(INSERTION_DIR)/$$corner.tsv; \
+	  done; } > $(INSERTION_DIR)/table.txt
+	cat $(INSERTION_DIR)/table.txt
+
 # B0 PROBE
 # One gate of B0 restructured and one cell moved, judged by B0's frozen and
 # equivalence checks (design review, finding 9).
@@ -118,6 +144,8 @@ signoff: model-test xreset bench final floorplan-check scan-flush views eco view
 	$(MAKE) --no-print-directory views-check views-check-b0 correlation eco-probe
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)
+	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70
+	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)
 
 # WORST PATHS
 # The five worst setup paths at the slow corner and hold paths at the fast corner of a
