@@ -295,3 +295,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - same DEFs as 021 C
+   * - 026 pins read back, clock insertion per corner
+     - views and sign-off runs of 025
+     -
+     -
+     -
+     -
+     -
+     -
+     - clk mean arrival 2.347, 1.559, 1.097 ns (slow, typical, fast)
