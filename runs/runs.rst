@@ -295,7 +295,7 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - same DEFs as 021 C
-   * - 026 pins read back, clock insertion per corner
+   * - 027 pins read back, clock insertion per corner
      - views and sign-off runs of 025
      -
      -

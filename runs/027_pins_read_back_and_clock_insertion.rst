@@ -1,4 +1,4 @@
-026 Pins read back and clock insertion per corner
+027 Pins read back and clock insertion per corner
 =================================================
 
 Two read-backs for the hand-off, both on the results of record 025 (A0 and B0 from
