@@ -1,110 +1,502 @@
 ZAP engine integration notes
 ============================
 
-These notes are for the team that places ``zap_engine`` in the servo SoC. The
-block's function and ports are in the ZAP learning engine specification and
-the ZAP engine interface specification.
+``zap_engine`` is one flat block in IHP SG13G2 with 16 SRAM macros of the kit.
+It comes in two revisions of one layout: A0 runs ``clk`` at 8.70 ns, and B0,
+made from the routed A0 database by one timing ECO round, at 8.33 ns. Both
+have the same outline, pins, grid and clock tree. These notes give the servo
+SoC team what it needs to place, connect, clock, time, power, fill and test
+the block. The function and ports are in the ZAP learning engine specification
+and the ZAP engine interface specification.
+
+A figure marked with a runs record comes from that run and may change with the
+next whole run of the flow.
 
 Outline and neighbours
 ----------------------
 
-The block's die is the bounding box of its L-shaped outline, 2,426.88 by
-1,617.84 um. The north-east notch, 970.56 by 729.54 um, has no rows and is
-blocked on every routing layer of the block, so the servo demodulator can be
-placed in it at the SoC level. The LEF abstract gives the L as an OVERLAP
-polygon, and its obstructions cover the L alone on Metal1 to TopMetal1, so the
-notch and all of TopMetal2 are left to the SoC. No wire or via of the block
-lies in the notch, which ``flow/check_notch.py`` checks on the GDS and the LEF
-of every ``make views`` run.
-
-The rows along the notch's west edge end on that edge, and the NWell and pSD
-of their last cells reach up to 0.24 um past it into the notch. The
-demodulator's own cells must keep the kit's NWell spacing from those shapes,
-so a halo of at least 2 um is advised on that edge.
-
-- PES pins lie on the notch's east-facing inner edge, toward the demodulator.
-- The correction lookup pins lie on the notch's north-facing inner edge, at
-  the gap between COR0 and COR1, toward the servo controller.
-- AHB, ``hclk``, ``hresetn`` and ``irq`` lie on the west edge below 0.17 H.
-- The formatter stream lies on the south edge between CMP0 and CMP1.
-- ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan pins lie on the
-  south edge near its centre.
-
-The pin order, with layer and position, is written by the floorplan script to
-``flow/pin_order.txt``. Signal pins use Metal2 to Metal4 and the block routes
-on Metal1 to Metal5. TopMetal2 is free for the SoC.
-
-Fill
-----
-
-The block carries no metal or Activ fill. Without it, the GDS is under the kit's
-minimum densities on Activ and on Metal1 to TopMetal1 (Metal2 reads 13% over the
-die against 35%, runs record 022), so the SoC's chip-level fill must cover the
-block too.
-
-Power
------
-
-The supplies are VDD and VSS at 1.2 V nominal (1.08 V at the slow corner).
-The block's supply pins are its TopMetal1 straps, which the SoC grid joins
-from TopMetal2. The block's own grid is Metal5 and TopMetal1, with Metal5
-straps over every SRAM's Metal4 supply pins. The block is allowed 2.5% of
-static drop on each rail at the power of the update. This is the block's share
-only: the SoC's drop from its bumps to the TopMetal1 pins comes on top and
-must be budgeted at the SoC level.
-
-Clocks and resets
------------------
+The outline is an L. The die is its bounding box, 2,426.88 by 1,617.84 um, and
+the notch at the north-east corner is 970.56 by 729.54 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
+   * - Item
+     - Value (um)
+   * - Corners of the L
+     - (0, 0), (2426.88, 0), (2426.88, 888.30), (1456.32, 888.30),
+       (1456.32, 1617.84), (0, 1617.84)
+   * - Notch
+     - x 1,456.32 to 2,426.88, y 888.30 to 1,617.84
+   * - Core
+     - 3.84 (x) and 3.78 (y) inside the die
+
+The notch has no rows and is blocked on every routing layer of the block from
+that layer's minimum spacing inside its two inner edges, so no wire or via of
+the block lies in it. We leave the notch to the servo demodulator. The LEF
+abstract gives the L as an OVERLAP polygon, and its obstructions cover the L
+alone on Metal1 to TopMetal1, so the notch and all of TopMetal2 are free for
+the SoC.
+
+The rows along the notch's west edge end on that edge. The NWell and pSD of
+their last cells reach up to 0.24 um past it into the notch. The demodulator's
+cells must keep the kit's NWell spacing from those shapes, so we advise a halo
+of at least 2 um on that edge.
+
+The pins are grouped by the neighbour they serve:
+
+- the PES pins on the notch's east-facing inner edge, toward the demodulator;
+- the correction lookup pins on the notch's north-facing inner edge, toward
+  the servo controller;
+- the AHB slave, ``hclk``, ``hresetn`` and ``irq`` on the west edge, in its
+  lowest 0.17 of the height;
+- the formatter stream on the south edge;
+- ``clk``, ``rst_n``, the test controls and the scan pins on the south edge,
+  near its centre.
+
+Pins
+----
+
+The signal pins lie on Metal2 (0.20 by 1.00 um) and Metal3 (1.00 by 0.20 um),
+on the die's edges or on the notch's inner edges. The floorplan script writes
+every pin's edge, layer and centre to ``flow/pin_order.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span of centres (um)
+   * - PES
+     - ``pes0_*``, ``pes1_*``
+     - 54
+     - notch's east-facing inner edge, x = 1,456.32
+     - Metal3
+     - y 1,323.00 to 1,421.28
+   * - Correction lookup
+     - ``cor_req_*``, ``cor_rsp_*``
+     - 45
+     - notch's north-facing inner edge, y = 888.30, at the gap between COR0
+       and COR1
+     - Metal2
+     - x 1,914.24 to 1,985.28
+   * - AHB-Lite slave
+     - AHB-Lite ports, ``hclk``, ``hresetn``, ``irq``
+     - 91
+     - west edge
+     - Metal3
+     - y 11.76 to 263.34
+   * - Formatter stream
+     - ``fmt_*``
+     - 36
+     - south edge, between CMP0 and CMP1
+     - Metal2
+     - x 1,827.36 to 1,933.92
+   * - Clock, reset, test and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``test_mode``
+     - 20
+     - south edge, centre
+     - Metal2
+     - x 1,165.92 to 1,260.96
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - 32 straps each
+     - over the L
+     - TopMetal1
+     - see Power
+
+The block routes its signals on Metal2 to Metal5. Metal1 carries the cells and
+the rails.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - A0
+     - B0
+     - Scan shift
    * - ``clk``
-     - 8.70 ns for A0, 8.33 ns for B0; 40 ns in scan shift
+     - 8.70 ns
+     - 8.33 ns
+     - 40 ns
    * - ``hclk``
-     - 10.0 ns, asynchronous to ``clk``; 40 ns in scan shift
+     - 10.0 ns
+     - 10.0 ns
+     - 40 ns
+
+``clk`` and ``hclk`` are asynchronous and keep no phase. Every crossing inside
+the block enters a two-flop synchronizer or reads a holding register of the
+bridge that is stable while the request or acknowledge is in flight. The
+block's SDC bounds those paths by one period of the destination clock, at most
+8.0 ns, without a hold check. Every data port is timed on one of the two
+clocks, so no path through the ports runs from one clock to the other, and the
+SoC should time the two as asynchronous clock groups.
+
+The insertion delay is the arrival of each clock at the block's register clock
+pins (flops and SRAMs), measured from the clock pin. A register's arrival is
+taken midway between its early and late arrival, which is how the port budgets
+count it. The table gives the A0 figures of ``make clock-insertion`` on the
+whole sign-off run of runs record 025, in ns (runs record 026). The B0 run gave
+the same figures within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` least to largest
+     - ``clk`` skew
+     - ``clk`` at the SRAMs
+     - ``hclk`` mean
+     - ``hclk`` least to largest
+     - ``hclk`` skew
+   * - slow (1.08 V, 125 C)
+     - 2.347
+     - 2.123 to 2.760
+     - 0.637
+     - 2.147 to 2.406
+     - 0.448
+     - 0.445 to 0.452
+     - 0.006
+   * - typical (1.20 V, 25 C)
+     - 1.559
+     - 1.403 to 1.835
+     - 0.432
+     - 1.420 to 1.616
+     - 0.284
+     - 0.280 to 0.287
+     - 0.007
+   * - fast (1.32 V, -40 C)
+     - 1.097
+     - 0.981 to 1.291
+     - 0.310
+     - 0.996 to 1.163
+     - 0.194
+     - 0.189 to 0.196
+     - 0.008
+
+``clk`` reaches 5,882 flops and 16 SRAMs, ``hclk`` 91 flops. The SoC's clock
+tree must balance the block's mean insertion delay against the SoC registers
+that talk to the block, or the port budgets lose that time. The Liberty models
+carry the insertion delay as clock tree path arcs on ``clk`` and ``hclk``,
+which a timer applies only with propagated clocks.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer of its own domain. The minimum lengths follow from the waits of
+the bridge (ZAP learning engine specification, section Clocks, resets and
+modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Low for at least
+     - After release
    * - ``rst_n``
-     - low for at least 6 ``clk`` and 6 ``hclk`` cycles
+     - ``clk``
+     - 6 ``clk`` and 6 ``hclk`` cycles (60 ns at the stated clocks)
+     - the domain leaves reset on the second rising ``clk`` edge;
+       ``cor_req_ready`` rises on the third
    * - ``hresetn``
-     - low for at least 4 ``clk`` and 4 ``hclk`` cycles; the first AHB
-       transfer may start on the third ``hclk`` edge after release
-   * - ``test_mode``, ``scan_en``
-     - static 0 in functional mode; 1 in scan shift
+     - ``hclk``
+     - 4 ``clk`` and 4 ``hclk`` cycles (40 ns)
+     - the domain leaves reset on the second rising ``hclk`` edge; the first
+       AHB transfer may start in the next cycle
 
-Port budgets are counted from the mean clock arrival at the block's
-registers, and the block's clock insertion delay (2.35 ns mean for ``clk``
-at the slow corner after routing) must be balanced by the SoC's clock tree, or the budgets lose
-that time. The timing views carry the insertion delay in their arcs.
+Either reset may be asserted alone. The outcomes that the SoC sees are these:
 
-Hand-off views
---------------
+- After ``rst_n`` the ``clk`` domain clears ACC, COR and INV, which takes 512
+  cycles. STATUS.CLEAR is set meanwhile, a lookup returns zero and a register
+  access to COR or INV waits until the clear ends. ``pesN_ready`` rises when
+  it ends.
+- ``pesN_ready`` and ``cor_req_ready`` are low while the ``clk`` domain is in
+  reset, and every AHB transfer in that time ends with ERROR. A transfer that
+  ``rst_n`` cuts ends with ERROR, and its write may or may not have been done.
+- A frame cut by ``rst_n`` is never completed, so the formatter must discard a
+  frame that has no ``fmt_last`` when the next ``fmt_first`` arrives.
+- ``hreadyout`` is high in reset, so an AHB address phase in the two cycles
+  before the ``hclk`` domain leaves reset ends OKAY without effect.
+- After ``hresetn`` the bridge starts no transfer until it has seen its old
+  acknowledge low.
 
-``make views`` writes, from the final routed A0 database, the GDS, a LEF
-abstract, a Liberty timing model for each corner (each written in a session
-with that corner alone), the netlist, SPEF for each corner and the SDC, under
-``build/views``. ``make views-b0`` writes the same for the B0 database, with
-the main clock at 8.33 ns, under ``build/views_b0``. The two revisions share
-the outline, pins, pin order, grid and clock tree.
+While ``test_mode`` is 1 the reset synchronizers are bypassed, so the scan
+controller must hold ``rst_n`` and ``hresetn`` high during shift.
 
-The Liberty models give the clock insertion delay as clock tree path arcs on
-``clk`` and ``hclk``, which a timer applies only with propagated clocks. Both
-targets also check the views against each other: the ports of the LEF and of
-each Liberty model must equal the netlist's, and at each corner the setup and
-hold slack of every data port through the Liberty model, in a wrapper, must
-come within 10 ps of the block's own timing on the views' SPEF under the same
-port constraints (``flow/check_views.py``). Every port rectangle of the LEF
-must also be a pin shape of the same layer in the GDS, labelled with the pin's
-name, and every labelled pin shape of the GDS must be a LEF port. The views
-have not been read by the SoC's own tools.
+Port timing
+-----------
+
+The block is timed with every input driven by ``sg13g2_buf_4`` and every output
+loaded with 15 fF. The budgets below are the SoC's share of each path, counted
+from the mean clock arrival at the block's registers (the mean in the table of
+Clocks). An input budget is the latest time after that edge at which the SoC's
+data may reach the pin. An output budget is the time that the SoC keeps from
+the pin to its capturing register. The minimum is 0 ns on every port. The same
+budgets hold for A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - PES
+     - ``clk``
+     - 3.2
+     - 3.2
+   * - Correction lookup
+     - ``clk``
+     - 3.1
+     - 3.3
+   * - Formatter stream
+     - ``clk``
+     - 4.0
+     - 4.2
+   * - AHB-Lite and ``irq``
+     - ``hclk``
+     - 4.5
+     - 4.5
+   * - Scan ports outside shift, ``test_mode`` and ``scan_en``
+     - own clock (``clk`` for the test controls)
+     - 30% of the period
+     - 30% of the period
+   * - ``rst_n``, ``hresetn``
+     - none
+     - asynchronous, bounded at 8.0 to the synchronizers
+     -
+   * - Every port in scan shift
+     - own clock
+     - 10.0
+     - 10.0
+
+``test_mode`` and ``scan_en`` must be static 0 in functional mode.
+
+Power
+-----
+
+The supplies are VDD and VSS at 1.2 V nominal (1.08 V at the slow corner and
+1.32 V at the fast one). The block's supply pins are its TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - 0.44
+     - 3.78 (row)
+     - rails
+   * - Metal5
+     - 2.0
+     - 75.6
+     - core straps
+   * - Metal5 over SRAMs
+     - 1.8
+     - 20.0
+     - straps over every SRAM's Metal4 supply pins
+   * - TopMetal1
+     - 2.2
+     - 75.6 per rail, VDD and VSS 37.8 apart
+     - straps and supply pins, upright, 32 per rail
+
+The TopMetal1 straps run the height of the L, and under the notch up to its
+lower edge at y = 888.30 um. The SoC grid reaches them from TopMetal2, which is
+free over the whole block, through TopVia2. It should land on every strap of
+both rails, because the IR figures below hold every strap at the supply.
+
+Sign-off's static IR analysis takes the TopMetal1 straps as the sources, so its
+figure is the block's own drop below TopMetal1. The block is allowed 2.5% of
+static drop on each rail at the power of the workload, and it uses the share
+below. The SoC's drop from its bumps down to the TopMetal1 straps comes on top
+and must be budgeted at the SoC level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Workload power
+     - VDD drop
+     - VSS drop
+     - Run
+   * - A0, 8.70 ns
+     - 38.3 mW
+     - 0.13% (1.6 mV)
+     - 0.11%
+     - whole sign-off run, runs record 021
+   * - B0, 8.33 ns
+     - 40.0 mW
+     - 0.14% (1.7 mV)
+     - 0.11%
+     - B0 whole sign-off run, runs record 021
+
+Fill and density
+----------------
+
+The block carries filler cells in its rows but no metal or Activ fill. Without
+fill its GDS is under the kit's minimum densities on Activ and on Metal1 to
+TopMetal1 (runs record 022). The SoC's chip-level fill must bring the block up
+to these minimums over the die and in every 800 by 800 um window, keeping the
+kit's spacing from the block's shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density over the die
+     - Minimum
+     - Windows under 25%
+   * - Activ
+     - 28.2%
+     - 35%
+     - 8
+   * - Metal1
+     - 22.7%
+     - 35%
+     - 12
+   * - Metal2
+     - 13.1%
+     - 35%
+     - 24
+   * - Metal3
+     - 17.0%
+     - 35%
+     - 23
+   * - Metal4
+     - 17.7%
+     - 35%
+     - 21
+   * - Metal5
+     - 15.0%
+     - 35%
+     - 24
+   * - TopMetal1
+     - 4.8%
+     - 25%
+     - not checked by window
+   * - TopMetal2
+     - 0%
+     - 25%
+     - not checked by window
+
+The die here is the bounding box, and the notch (18% of it) is empty. No fill
+has been tried on the block, so its effect on the block's timing is not known,
+and the hand-off SPEF holds no fill.
 
 Scan
 ----
 
-There are 8 chains: 0 to 6 on ``clk`` (about 840 flops each), 7 on ``hclk``
-(91 flops). Chain order is by location and is reported in
-``build/flow/reports/scan_chains.txt``. No chain crosses clocks or ends on a
-synchronizer's first stage. The reset synchronizers are bypassed while
-``test_mode`` is 1, so the scan controller must hold ``rst_n`` and
-``hresetn`` high during shift.
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+25 MHz. ``scan_en`` is also the test enable of the clock gates. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``. No chain crosses clocks or ends on a
+synchronizer's first stage. The chains are ordered by location, as reported in
+``build/flow/reports/scan_chains.txt`` (lengths below from the run of runs
+record 025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 840 each
+   * - 3, 6
+     - ``clk``
+     - 841 each
+   * - 7
+     - ``hclk``
+     - 91
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final routed A0 database under
+``build/views`` at 8.70 ns, and ``make views-b0`` those of B0 under
+``build/views_b0`` at 8.33 ns. Each Liberty model and SPEF is written in a
+session with its corner alone. The same targets then read the views back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+   * - GDS
+     - ``zap_engine.gds``
+     - footprint check (no shape in the notch), pins check; it is the GDS that
+       sign-off's DRC and LVS read, byte for byte
+   * - LEF abstract
+     - ``zap_engine.lef``
+     - footprint check (obstructions, OVERLAP polygon, no pin in the notch),
+       ports check, pins check
+   * - Liberty, one per corner
+     - ``zap_engine_<cell library>.lib``
+     - ports check, slack check
+   * - SPEF, one per corner
+     - ``zap_engine_<cell library>.spef``
+     - the block's side of the slack check
+   * - Netlist
+     - ``zap_engine.v``
+     - ports check, which reads its port list only; the rest is unchecked
+   * - SDC
+     - ``zap_engine.sdc``
+     - unchecked
+
+The checks are these:
+
+- Footprint check (``flow/check_notch.py``): no wire, via or pin of the block
+  in the notch, in the GDS and the LEF, and the LEF's obstructions give the L.
+- Ports check (``flow/check_views.py ports``): the ports of the LEF and of each
+  Liberty model equal the netlist's in name, direction and width.
+- Pins check (``flow/check_views.py pins``): every port rectangle of the LEF is
+  a pin shape of the same layer in the GDS, labelled with the pin's name, and
+  every labelled pin shape of the GDS is a LEF port. The GDS labels one strap
+  of each supply, and the other straps count as named when the grid joins them
+  to it.
+- Slack check (``flow/check_views.py slack``): at each corner the setup and
+  hold slack of every data port through the Liberty model, in a wrapper, comes
+  within 10 ps of the block's own timing on the views' SPEF under the same
+  port constraints.
+
+The hand-off SDC holds the constraints of the flow, not of the ``func`` or
+``shift`` mode. ``test_mode`` and ``scan_en`` are free in it, every input has
+a drive of 0 beside its ``sg13g2_buf_4`` driving cell, and the port delays are
+referenced to the clock pin of one flop inside the block, which the Liberty
+model does not have (runs record 026).
+
+Open items
+----------
+
+- The SoC's own tools have not read the views. Only the footprint, ports, pins
+  and slack checks have.
+- The hand-off SDC is unchecked and holds the flow's constraints (see
+  Hand-off views). The port budgets of Port timing are the ones to apply.
+- The Liberty models and the SPEF come from the router's extraction. Sign-off
+  reads the slow corner with 1.12 times the extracted capacitance, and the
+  router's setup slack has come out 0.22 to 0.30 ns better than sign-off's
+  (runs record 021). The models have not been compared with sign-off's timing.
+- The NWell and pSD of the cells at the ends of the rows along the notch's
+  west edge reach 0.24 um into the notch, so the demodulator needs a halo
+  there (see Outline and neighbours).
+- ``clk`` has 0.637 ns of skew at the slow corner (runs record 026). The lanes'
+  registers lie in two groups each and the ungated tree arrives later in the
+  centre than in the north (runs record 024). Port skew and hold pass with it,
+  and the SoC sees arrivals from 2.123 to 2.760 ns.
+- The block has no metal or Activ fill and is under the kit's minimum
+  densities (runs record 022). Sign-off's DRC leaves density out, and the
+  effect of fill on timing is not known.
+- The workload power behind the IR figures leaves out glitches.
