@@ -314,6 +314,15 @@ at the next window. A write to an INV field changes only that field. After
 ``rst_n`` the ``clk`` domain clears ACC, COR and INV, so every table reads as
 zero until it is written.
 
+Update timing
+-------------
+
+Every update takes 1,585 cycles, which UPD_CYCLES shows. A window whose
+update meets no other work lands on an exact schedule (ZAP learning engine
+specification, section Schedule of a window alone). Its frame header is then
+taken on the formatter port at the 4,170th rising edge of ``clk`` after the
+edge at which the window's last PES was taken.
+
 Collisions
 ----------
 

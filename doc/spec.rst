@@ -351,8 +351,9 @@ to the other, and these mappings put the four in four different banks:
      - CORa, one buffer
 
 - An update runs from the first read of the forward transform to the last
-  write of the inverse transform: about 1,620 cycles against 2,048. The
-  sequencer measures each update and shows it in UPD_CYCLES.
+  write of the inverse transform: 1,585 cycles against 2,048. Nothing stalls
+  its passes, so every update takes exactly this long. The sequencer measures
+  each update and shows it in UPD_CYCLES.
 - The load of the second actuator goes into the free buffer while the
   first actuator's store drains the other. Both actuators land about
   1,024 + 1,620 + 1,170 + 1,620 + 1,170 = 6,600 cycles after the last PES of
@@ -361,6 +362,44 @@ to the other, and these mappings put the four in four different banks:
   end, so its first PES of the new window (one wedge, 1,871 cycles, later)
   waits about 780 cycles. Where the window end is only seen at the index wrap
   (see Windows), the PES queue of two holds the wedge 0 and wedge 1 PES.
+
+Schedule of a window alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window whose update meets no other work follows an exact schedule. We count
+rising edges of ``clk`` from the edge at which the window's last PES is taken
+(edge 0). The schedule holds when all of the following are true.
+
+- The last PES of the window comes a wedge or more after the one before, so
+  it finds the queue empty and no PES in progress. The next PES of actuator a
+  comes no sooner.
+- The sequencer takes the job at once. STATUS.SEQ is 0 and no job of the
+  other actuator comes first.
+- No frame is being packed or sent, and ``fmt_ready`` stays high.
+- Until the frame header is taken, there is no lookup of actuator a and no
+  register access to CORa.
+
+.. list-table:: Schedule of a window alone
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - window end: WINDOWS is incremented and the job is raised
+   * - 3
+     - the sequencer takes the job and the load starts
+   * - 1,033
+     - the load has ended and the forward transform starts. The load took
+       1,030 cycles, 1,024 of them on ACCa.
+   * - 2,619
+     - the inverse transform writes its last word (UPD_CYCLES reads 1,585)
+       and the store starts
+   * - 2,630
+     - the store writes CORa[0]
+   * - 3,651
+     - the store writes CORa[511]: the window has landed
+   * - 4,170
+     - the frame header is taken on the formatter port
 
 Windows and the wedge interface
 -------------------------------
