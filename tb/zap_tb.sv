@@ -46,6 +46,7 @@ module zap_tb;
     localparam logic [7:0] OP_IDLE_XFER    = 8'h17;
     localparam logic [7:0] OP_TEST_MODE    = 8'h18;
     localparam logic [7:0] OP_PIPELINED    = 8'h19;
+    localparam logic [7:0] OP_LANDING      = 8'h1A;
     localparam logic [7:0] OP_PES_REV      = 8'h21;
     localparam logic [7:0] OP_PES_ONE      = 8'h22;
 
@@ -55,6 +56,10 @@ module zap_tb;
     localparam int RESP_RETRY  = 3;
 
     localparam int REAL_WEDGE = 1871;
+
+    // EXACT SCHEDULE
+    localparam int UPDATE_CYCLES = 1585;
+    localparam int HEADER_AFTER_TAKE = 4170;
 
     // REGISTER MAP
     localparam logic [13:0] ADDR_CTRL       = 14'h000;
@@ -164,6 +169,7 @@ module zap_tb;
 
     // LANDING AND LOOKUP SETTINGS
     longint last_end_cycle [2] = '{-1, -1};
+    bit     landing_armed [2] = '{1'b0, 1'b0};
     longint new_seen_cycle [2] = '{-1, -1};
     bit     land_pair_open = 1'b0;
     int     lookup_mode = 0;
@@ -792,6 +798,14 @@ module zap_tb;
                         fail($sformatf("frame beat %h with first %b last %b where a header was due", fmt_data, fmt_first, fmt_last));
                     end else begin
                         act = int'(fmt_data[31]);
+                        if (landing_armed[act]) begin
+                            landing_armed[act] = 1'b0;
+                            $display("landing: actuator %0d header taken %0d cycles after the last PES of its window",
+                                     act, cycle - last_end_cycle[act]);
+                            if (cycle - last_end_cycle[act] != HEADER_AFTER_TAKE)
+                                fail($sformatf("actuator %0d: header taken %0d cycles after the last PES, the schedule gives %0d",
+                                               act, cycle - last_end_cycle[act], HEADER_AFTER_TAKE));
+                        end
                         entry = frame_cursor[act];
                         skipped = 0;
                         while (entry < header(HEADER_NFRAMES)) begin
@@ -1463,10 +1477,8 @@ module zap_tb;
                 end
                 OP_UPD_CYCLES: begin
                     ahb_read(ADDR_UPD_CYCLES + 14'(arg[0] * 14'h20), value);
-                    // Two lanes need 1,410 issue cycles: 16 transform stages of 64,
-                    // two split passes of 65 and 256 learning-update words.
-                    if (value < 1410 || value > 32'hFFFF)
-                        fail($sformatf("UPD_CYCLES%0d reads %0d, fewer than the schedule allows", arg[0], value));
+                    if (value != UPDATE_CYCLES)
+                        fail($sformatf("UPD_CYCLES%0d reads %0d, the schedule gives %0d", arg[0], value, UPDATE_CYCLES));
                     if (int'(value) > max_update_cycles)
                         max_update_cycles = int'(value);
                     pc = pc + 1;
@@ -1480,6 +1492,12 @@ module zap_tb;
                 OP_PIPELINED: begin
                     pipelined_pair(cases[pc + 1][13:0], cases[pc + 2], cases[pc + 3][13:0], cases[pc + 4], cases[pc + 5]);
                     pc = pc + 6;
+                end
+                OP_LANDING: begin
+                    if (fmt_mode != 0 || lookup_mode != 0)
+                        fail("the exact landing needs the formatter always ready and no lookups");
+                    landing_armed[arg[0]] = 1'b1;
+                    pc = pc + 1;
                 end
                 OP_IDLE_XFER: begin
                     idle_transfers(cases[pc + 1][13:0]);
@@ -1549,6 +1567,9 @@ module zap_tb;
             if (frames_consumed[a] != total)
                 fail($sformatf("actuator %0d: %0d of %0d expected frames accounted for", a, frames_consumed[a], total));
         end
+        for (int a = 0; a < 2; a++)
+            if (landing_armed[a])
+                fail($sformatf("actuator %0d: no frame header for the exact landing", a));
         for (int a = 0; a < 2; a++)
             if (!pes_done[a])
                 fail($sformatf("PES stream %0d did not finish", a));

@@ -41,6 +41,7 @@ OP_UPD_CYCLES = 0x16
 OP_IDLE_XFER = 0x17
 OP_TEST_MODE = 0x18
 OP_PIPELINED = 0x19
+OP_LANDING = 0x1A
 OP_PES_REV = 0x21
 OP_PES_ONE = 0x22
 
@@ -313,6 +314,10 @@ class Case:
 
     def upd_cycles(self, act):
         self.program.append((OP_UPD_CYCLES << 24) | act)
+
+    def landing(self, act):
+        """The next frame of the actuator must follow the schedule's exact cycle count."""
+        self.program.append((OP_LANDING << 24) | act)
 
     def lookup_mode(self, mode):
         self.program.append((OP_LOOKUP_MODE << 24) | mode)
@@ -608,7 +613,8 @@ def missing():
 
 
 def windows_case():
-    """Windows of 16 and 1 revolutions, one actuator, settings changed in and after a window."""
+    """Windows of 16 and 1 revolutions, one actuator, settings changed in and after a window, and
+    the exact schedule of a window alone."""
     case = Case("windows", 41, lookup=3, fmt=0, limit_cycles=300000)
     rng = case.rng
     bins = list(range(0, 12))
@@ -699,6 +705,24 @@ def windows_case():
     case.release()
     for act in range(2):
         case.wait_frames(act)
+
+    # Each actuator's window alone, ended by a PES at the real rate, with no
+    # lookups and the formatter always ready: the frame header follows the
+    # schedule to the cycle.
+    case.barrier()
+    case.lookup_mode(0)
+    for act, source, revolutions in ((0, profile0, 1), (1, profile, 2)):
+        case.landing(act)
+        case.release()
+        for revolution in range(revolutions):
+            ends = case.rev(act, source, 30 * revolution, gap=2, real_from=511 if revolution == revolutions - 1 else 512)
+        assert ends, "the window must end at the real-rate PES"
+        case.barrier()
+        case.wait_done(act)
+        case.wait_frames(act)
+        case.upd_cycles(act)
+        case.read(windows(act))
+    case.release()
     return case
 
 
