@@ -47,6 +47,7 @@ module zap_tb;
     localparam logic [7:0] OP_TEST_MODE    = 8'h18;
     localparam logic [7:0] OP_PIPELINED    = 8'h19;
     localparam logic [7:0] OP_LANDING      = 8'h1A;
+    localparam logic [7:0] OP_PRELOAD      = 8'h1B;
     localparam logic [7:0] OP_PES_REV      = 8'h21;
     localparam logic [7:0] OP_PES_ONE      = 8'h22;
 
@@ -147,6 +148,12 @@ module zap_tb;
     int          program_word = 0;
     logic [31:0] expected_ctrl = '0;
     bit          req_ready_high_since_reset = 1'b0;
+
+    // PRELOAD
+    // The preload top sets the window counters when asked, so that this
+    // bench never reaches into the design itself.
+    bit          preload_due = 1'b0;
+    logic [15:0] preload_windows [2];
 
     // FIGURES
     int     max_update_cycles = 0;
@@ -1498,6 +1505,18 @@ module zap_tb;
                         fail("the exact landing needs the formatter always ready and no lookups");
                     landing_armed[arg[0]] = 1'b1;
                     pc = pc + 1;
+                end
+                OP_PRELOAD: begin
+                    if (cycle >= longint'(arg))
+                        fail($sformatf("WINDOWS preload due at cycle %0d, reached at %0d", arg, cycle));
+                    wait (cycle == longint'(arg));
+                    preload_windows[0] = cases[pc + 1][15:0];
+                    preload_windows[1] = cases[pc + 2][15:0];
+                    preload_due = 1'b1;
+                    @(posedge clk);
+                    if (preload_due)
+                        fail("the WINDOWS preload needs the preload top, zap_preload_tb");
+                    pc = pc + 3;
                 end
                 OP_IDLE_XFER: begin
                     idle_transfers(cases[pc + 1][13:0]);

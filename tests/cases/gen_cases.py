@@ -42,6 +42,7 @@ OP_IDLE_XFER = 0x17
 OP_TEST_MODE = 0x18
 OP_PIPELINED = 0x19
 OP_LANDING = 0x1A
+OP_PRELOAD = 0x1B
 OP_PES_REV = 0x21
 OP_PES_ONE = 0x22
 
@@ -318,6 +319,12 @@ class Case:
     def landing(self, act):
         """The next frame of the actuator must follow the schedule's exact cycle count."""
         self.program.append((OP_LANDING << 24) | act)
+
+    def preload(self, cycle, values):
+        """WINDOWS of both actuators set at the falling clk edge after the given edge, by the preload top."""
+        self.program += [(OP_PRELOAD << 24) | cycle, values[0], values[1]]
+        for act in range(2):
+            self.model.actuators[act].windows = values[act]
 
     def lookup_mode(self, mode):
         self.program.append((OP_LOOKUP_MODE << 24) | mode)
@@ -1085,6 +1092,37 @@ def collide():
     return case
 
 
+def windows_wrap():
+    """WINDOWS through the 16-bit wrap (actuator 0) and the bit 11 carry (actuator 1), from a preload."""
+    case = Case("windows_wrap", 121, lookup=1, fmt=0, limit_cycles=60000)
+    rng = case.rng
+    table = case.inv_table(sensitivity_table(rng, list(range(0, 6)), 64))
+    profiles = [case.profile(runout_profile(rng, 500)), case.profile(runout_profile(rng, 400))]
+
+    # after the ACC clear, before the first PES
+    case.preload(700, (0xFFFE, 0x07FE))
+    for act in range(2):
+        case.read(windows(act))
+        case.settings(act, 0, 0x8000, (1 << 27) - 1, 0x8000)
+        case.load_inv(act, table)
+    case.write(CTRL, 3)
+    case.barrier()
+
+    for window in range(3):
+        case.release()
+        for act in range(2):
+            case.rev(act, profiles[act], rng.randint(-20, 20), gap=2)
+        case.barrier()
+        for act in range(2):
+            case.wait_done(act)
+            case.read(windows(act))
+    case.release()
+    for act in range(2):
+        case.wait_frames(act)
+    assert [case.model.actuators[act].windows for act in range(2)] == [0x0001, 0x0801]
+    return case
+
+
 def reset_case(name, seed):
     """A case for the reset tests, with its INV table and runout profile."""
     case = Case(name, seed, lookup=1, fmt=1)
@@ -1290,7 +1328,7 @@ def reset_both():
 
 def main():
     builders = [workload, reset_clk, reset_hclk, reset_both, windows_case, saturate, frames_case,
-                tables_case, nyquist, missing, collide]
+                tables_case, nyquist, missing, collide, windows_wrap]
     total = 0
     for build in builders:
         case = build()
