@@ -73,3 +73,5 @@ with about 80 cycles of margin, so a schedule change could make them pass
 without colliding; no run reaches the high bits of WINDOWS or the saturation
 of DROPPED and UPD_CYCLES; frame drops are not in the model, so the expected
 DROPPED counts are typed into the cases.
+
+Record 026 adds a run that takes WINDOWS through its high bits from a preload, and an exact check that catches mutant 108.

@@ -295,6 +295,15 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - same DEFs as 021 C
+   * - 026 mutant survivors 108 and 98
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - 027 pins read back, clock insertion per corner
      - views and sign-off runs of 025
      -
