@@ -108,7 +108,7 @@ $(FLOW_BUILD)/defs/3_5_place_dp.def: $(FLOW_BUILD)/resize.stamp
 resize: $(FLOW_BUILD)/defs/3_5_place_dp.def
 
 # CLOCK TREE
-CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl flow/cts_gated.tcl
+CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl flow/cts_gated.tcl flow/cts_trunk.tcl
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/defs/3_5_place_dp.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),)
 
@@ -193,7 +193,7 @@ $(B0_BUILD)/6_final.def: $(FLOW_BUILD)/eco.stamp
 	        $(ROUTER_RUN) flow/report_stage.tcl > $(B0_BUILD)/reports/6_final_$(B0_PERIOD)_$$corner.log 2>&1 || exit 1; \
 	    cat $(B0_BUILD)/reports/6_final_$(B0_PERIOD)_$$corner.txt; \
 	done
-	python3 flow/check_frozen.py --start $(FLOW_BUILD)/defs/6_final.def --final $@
+	python3 flow/check_frozen.py --start $(FLOW_BUILD)/defs/6_final.def --final $@ --changes $(B0_BUILD)/changed_instances.tsv
 
 eco: $(B0_BUILD)/6_final.def
 
