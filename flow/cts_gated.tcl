@@ -11,8 +11,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_gated: [llength $gated_nets] gated clock nets"
 clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$::env(CTS_GATED_TOOL_ARGS) -clk_nets $gated_nets
-
-# TRUNK
-if {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK)} {
-    source $::env(ZAP_FLOW)/cts_trunk.tcl
-}

@@ -108,7 +108,7 @@ $(FLOW_BUILD)/defs/3_5_place_dp.def: $(FLOW_BUILD)/resize.stamp
 resize: $(FLOW_BUILD)/defs/3_5_place_dp.def
 
 # CLOCK TREE
-CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl flow/cts_gated.tcl flow/cts_trunk.tcl
+CTS_INPUTS = $(RESIZE_INPUTS) $(FLOW_BUILD)/defs/3_5_place_dp.def flow/cts.tcl flow/cts_gated.tcl
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/defs/3_5_place_dp.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),)
 
