@@ -53,10 +53,12 @@ check: model-test xreset function place equiv early floorplan-check scan-flush
 define write_views
 	@mkdir -p $(1)
 	cp $(2) $(1)/zap_engine.gds
-	for corner in slow typ fast; do \
-	    CORNER=$$corner CLK_PERIOD=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	for run in slow:func typ:func fast:func slow:shift; do \
+	    period=$(4); [ $${run#*:} = shift ] && period=40.0; \
+	    CORNER=$${run%:*} ZAP_MODE=$${run#*:} CLK_PERIOD=$$period \
+	        PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	        VIEWS_DIR=$(1) ODB_FILE=$(3) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_FLOW=$(abspath flow) \
-	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$$corner.log 2>&1 || { tail -5 $(1)/views_$$corner.log; exit 1; }; \
+	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$${run%:*}_$${run#*:}.log 2>&1 || { tail -5 $(1)/views_$${run%:*}_$${run#*:}.log; exit 1; }; \
 	done
 	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
 	python3 flow/check_views.py ports $(1)
@@ -72,7 +74,8 @@ views-b0: $(B0_BUILD)/6_final.def
 
 # VIEWS AGAINST SIGN-OFF
 # Each Liberty model's port slack, in a wrapper, against the same ports timed flat on
-# sign-off's own parasitics of that corner, and each view's SPEF against sign-off's.
+# sign-off's own parasitics of that corner, each view's SPEF against sign-off's, and the
+# netlist with each mode's SDC against sign-off's worst setup slack of that mode.
 # Both read a whole sign-off run's folder, so they run after it.
 define check_views
 	@mkdir -p $(1)/check
@@ -86,6 +89,12 @@ define check_views
 	done
 	python3 flow/check_views.py slack $(1)
 	python3 flow/check_views.py spef $(1) $(4)
+	for mode in func shift; do \
+	    ZAP_MODE=$$mode PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	        VIEWS_DIR=$(1) SIGNOFF_OUT=$(abspath $(4)) CORNER=slow \
+	        $(ROUTER_RUN) flow/check_view_sdc.tcl > $(1)/check/sdc_$$mode.log 2>&1 || { tail -5 $(1)/check/sdc_$$mode.log; exit 1; }; \
+	done
+	python3 flow/check_views.py sdc $(1) $(4) $(3)
 endef
 
 # FLOW AGAINST SIGN-OFF

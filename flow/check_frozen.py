@@ -30,6 +30,7 @@ def read_def(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="frozen A0 DEF")
 parser.add_argument("--final", required=True, help="DEF after the ECO round")
+parser.add_argument("--changes", help="table of the round's changed instances to write")
 args = parser.parse_args()
 
 start_macros, start_cells, start_grid, start_die = read_def(args.start)
@@ -61,6 +62,20 @@ print(f"check_frozen: {len(start_cells)} standard cells in A0, {len(added)} adde
       f"{len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
 print(f"check_frozen: added and resized {len(added) + len(resized)}, "
       f"{100.0 * (len(added) + len(resized)) / len(start_cells):.2f}% of A0's cells")
+
+# CHANGED INSTANCES
+# One row an instance: change, name, old and new master, location in um.
+if args.changes:
+    def where(entry):
+        return f"{int(entry[1][0]) / 1000:.2f} {int(entry[1][1]) / 1000:.2f}" if entry and entry[1] else "-"
+    rows = [("added", name, "-", final_cells[name][0], where(final_cells[name])) for name in added]
+    rows += [("removed", name, start_cells[name][0], "-", where(start_cells[name])) for name in removed]
+    for name in sorted(set(resized) | set(moved)):
+        kind = "resized and moved" if name in resized and name in moved else "resized" if name in resized else "moved"
+        rows.append((kind, name, start_cells[name][0], final_cells[name][0], where(final_cells[name])))
+    with open(args.changes, "w") as table:
+        for row in rows:
+            table.write("\t".join(row) + "\n")
 
 for fault in faults:
     print(f"check_frozen: FAIL {fault}")

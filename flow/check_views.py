@@ -287,11 +287,33 @@ def check_spef(views, signoff):
     return faults
 
 
+def check_sdc(views, signoff, period):
+    faults = []
+    for mode, mode_period in (("func", period), ("shift", 40.0)):
+        fields = (views / "check" / f"sdc_{mode}.tsv").read_text().split()
+        if len(fields) != 4 or fields[0] != mode:
+            raise SystemExit(f"check_views: unparsed constraints table of {mode}")
+        clocks, clock_period, slack = int(fields[1]), float(fields[2]), float(fields[3])
+        reference = None
+        for line in (signoff / "timing" / mode / SIGNOFF_CORNERS["slow"] / "sta.tsv").read_text().splitlines():
+            words = line.split("\t")
+            if words[:2] == ["worst", "max"]:
+                reference = float(words[2])
+        if reference is None:
+            raise SystemExit(f"check_views: no worst setup slack in sign-off's {mode} timing")
+        if clocks != 2 or abs(clock_period - mode_period) > 1e-6:
+            faults.append(f"{mode}: {clocks} clocks, clk at {clock_period} ns, expected 2 and {mode_period} ns")
+        if abs(slack - reference) > TOLERANCE_NS:
+            faults.append(f"{mode}: worst setup slack {slack:.4f} ns with the SDC view, sign-off {reference:.4f} ns")
+        print(f"check_views: {mode} SDC, clk {clock_period} ns, worst setup slack {slack:.4f} ns, sign-off {reference:.4f} ns")
+    return faults
+
+
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("ports", "pins", "slack", "spef") or \
-            (sys.argv[1] in ("pins", "spef")) != (len(sys.argv) == 4):
+    arguments = {"ports": 3, "slack": 3, "pins": 4, "spef": 4, "sdc": 5}
+    if len(sys.argv) < 2 or arguments.get(sys.argv[1]) != len(sys.argv):
         sys.exit("usage: check_views.py ports|slack VIEWS, check_views.py pins VIEWS LAYER_MAP, "
-                 "or check_views.py spef VIEWS SIGNOFF_OUT")
+                 "check_views.py spef VIEWS SIGNOFF_OUT or check_views.py sdc VIEWS SIGNOFF_OUT PERIOD")
     step, views = sys.argv[1], Path(sys.argv[2])
     if step == "ports":
         faults = check_ports(views)
@@ -299,8 +321,10 @@ def main():
         faults = check_pins(views, sys.argv[3])
     elif step == "slack":
         faults = check_slack(views)
-    else:
+    elif step == "spef":
         faults = check_spef(views, Path(sys.argv[3]))
+    else:
+        faults = check_sdc(views, Path(sys.argv[3]), float(sys.argv[4]))
     for fault in faults[:20]:
         print(f"  {fault}")
     print(f"{'PASS' if not faults else 'FAIL'} check_views {step}: {len(faults)} faults")

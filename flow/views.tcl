@@ -14,19 +14,28 @@ source $::env(ZAP_FLOW)/extraction.tcl
 # PARASITICS
 # Extracted at sign-off's corner, before the constraints, since port budgets count from
 # the tree's mean arrival, which they compute when read.
-extract_at_corner $corner $out/zap_engine_$cell_view.spef
+set mode $::env(ZAP_MODE)
+extract_at_corner $corner $out/zap_engine_${cell_view}_$mode.spef
+file rename -force $out/zap_engine_${cell_view}_$mode.spef $out/zap_engine_$cell_view.spef
 set ::clock_tree_built 1
 read_sdc $::env(ZAP_SDC)
-set_drive 0 [all_inputs]
+
+# CONSTRAINTS OF EACH MODE
+# A session in shift mode writes that mode's constraints alone.
+write_sdc $out/zap_engine_$mode.sdc
+if {$mode ne "func"} {
+    exit
+}
 
 # TIMING MODEL
+# In functional mode, with ideal input drivers.
+set_drive 0 [all_inputs]
 write_timing_model -library_name zap_engine_$corner $out/zap_engine_$cell_view.lib
 
 # CORNER-FREE VIEWS
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/zap_engine.lef
     write_verilog $out/zap_engine.v
-    write_sdc $out/zap_engine.sdc
 }
 
 # FOOTPRINT
