@@ -87,7 +87,7 @@ define check_views
 	            || { tail -5 $(1)/check/$${corner}_$$side.log; exit 1; }; \
 	    done; \
 	done
-	python3 flow/check_views.py slack $(1)
+	python3 flow/check_views.py slack $(1) $(3)
 	python3 flow/check_views.py spef $(1) $(4)
 	for mode in func shift; do \
 	    ZAP_MODE=$$mode PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \

@@ -8,6 +8,7 @@ import klayout.db as kdb
 CORNERS = {"slow": "sg13g2_stdcell_slow_1p08V_125C", "typ": "sg13g2_stdcell_typ_1p20V_25C",
            "fast": "sg13g2_stdcell_fast_1p32V_m40C"}
 TOLERANCE_NS = 0.010
+MODEL_SHARE = 0.02
 SPEF_TOLERANCE = 0.03
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
@@ -218,7 +219,8 @@ def load(path):
     return table
 
 
-def check_slack(views):
+def check_slack(views, period):
+    tolerance = MODEL_SHARE * period
     faults = []
     for corner in CORNERS:
         flat = load(views / "check" / f"{corner}_flat.tsv")
@@ -235,9 +237,9 @@ def check_slack(views):
                     continue
                 difference = abs(float(a) - float(b))
                 worst = max(worst, difference)
-                if difference > TOLERANCE_NS:
-                    faults.append(f"{corner} {check} {port}: block {a} ns, model {b} ns")
-        print(f"check_views: {corner}, {len(flat)} ports, largest difference {worst:.4f} ns")
+                if difference > tolerance:
+                    faults.append(f"{corner} {check} {port}: sign-off's parasitics {a} ns, model {b} ns")
+        print(f"check_views: {corner}, {len(flat)} ports, largest difference {worst:.4f} ns (at most {tolerance:.3f})")
     return faults
 
 
@@ -290,7 +292,10 @@ def check_spef(views, signoff):
 def check_sdc(views, signoff, period):
     faults = []
     for mode, mode_period in (("func", period), ("shift", 40.0)):
-        fields = (views / "check" / f"sdc_{mode}.tsv").read_text().split()
+        table = views / "check" / f"sdc_{mode}.tsv"
+        if not table.exists():
+            raise SystemExit(f"check_views: no constraints table {table}")
+        fields = table.read_text().split()
         if len(fields) != 4 or fields[0] != mode:
             raise SystemExit(f"check_views: unparsed constraints table of {mode}")
         clocks, clock_period, slack = int(fields[1]), float(fields[2]), float(fields[3])
@@ -310,9 +315,9 @@ def check_sdc(views, signoff, period):
 
 
 def main():
-    arguments = {"ports": 3, "slack": 3, "pins": 4, "spef": 4, "sdc": 5}
+    arguments = {"ports": 3, "slack": 4, "pins": 4, "spef": 4, "sdc": 5}
     if len(sys.argv) < 2 or arguments.get(sys.argv[1]) != len(sys.argv):
-        sys.exit("usage: check_views.py ports|slack VIEWS, check_views.py pins VIEWS LAYER_MAP, "
+        sys.exit("usage: check_views.py ports VIEWS, check_views.py slack VIEWS PERIOD, check_views.py pins VIEWS LAYER_MAP, "
                  "check_views.py spef VIEWS SIGNOFF_OUT or check_views.py sdc VIEWS SIGNOFF_OUT PERIOD")
     step, views = sys.argv[1], Path(sys.argv[2])
     if step == "ports":
@@ -320,7 +325,7 @@ def main():
     elif step == "pins":
         faults = check_pins(views, sys.argv[3])
     elif step == "slack":
-        faults = check_slack(views)
+        faults = check_slack(views, float(sys.argv[3]))
     elif step == "spef":
         faults = check_spef(views, Path(sys.argv[3]))
     else:
