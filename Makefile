@@ -146,10 +146,11 @@ eco-probe: $(B0_BUILD)/6_final.def
 
 # FULL SIGN-OFF
 # Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
-# both, and the project's own checks. It runs outside CI.
+# both, and the project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full
-	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views-check views-check-b0 correlation eco-probe
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)
