@@ -1,5 +1,5 @@
 023 make signoff from a clean checkout after the notch fix
-=========================================================
+==========================================================
 
 ``make signoff`` in a fresh clone of commit 6ed5b12, with ``build`` linked to an empty
 folder outside the work tree, took 58 minutes on 8 flow threads and 8 sign-off jobs.

@@ -313,3 +313,30 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      - clk mean arrival 2.347, 1.559, 1.097 ns (slow, typical, fast)
+   * - 028 rows inside the L, flow timed at sign-off's corners, clock leaf sizes
+     - routed, sign-off slack, electrical and clocks of A0 and B0
+     - +0.357
+     - 0
+     - +0.247 (B0)
+     - +0.093
+     -
+     - 0
+     - flow within 2% of the period of sign-off on the 100 worst setup and hold ends
+   * - 029 clock trunk (trial, not kept)
+     - routed, sign-off slack and clocks of A0
+     - +0.289
+     - 0
+     -
+     - -0.183
+     -
+     - 0
+     - clk skew 0.696 ns against 0.828 ns, mean insertion 2.220 against 2.281 ns
+   * - 030 make signoff at sign-off's corners (release run)
+     - sign-off of A0 and B0, every project script
+     - +0.357
+     - 0
+     - +0.247 (B0)
+     - +0.093
+     -
+     - 0
+     - cell area 913,565 um2 (A0), 913,634 um2 (B0)
