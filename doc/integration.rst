@@ -38,10 +38,14 @@ abstract gives the L as an OVERLAP polygon, and its obstructions cover the L
 alone on Metal1 to TopMetal1, so the notch and all of TopMetal2 are free for
 the SoC.
 
-The rows along the notch's west edge end on that edge. The NWell and pSD of
-their last cells reach up to 0.24 um past it into the notch. The demodulator's
-cells must keep the kit's NWell spacing from those shapes, so we advise a halo
-of at least 2 um on that edge.
+The rows along the notch's west edge end one site (0.48 um) inside the L, so
+the NWell and pSD of their last cells, which reach 0.24 um past a cell, stay
+inside it too. No shape of any drawn layer of the block's GDS lies in the
+notch (``flow/check_notch.py``, with no tolerance), so the block asks for no
+halo. The demodulator's own cells must keep the kit's spacings to the L's
+edges as they would to any neighbour's boundary. The GDS boundary layer
+(189/4) holds the die, the bounding box, and the LEF's OVERLAP polygon gives
+the L itself.
 
 The pins are grouped by the neighbour they serve:
 
@@ -143,8 +147,8 @@ The insertion delay is the arrival of each clock at the block's register clock
 pins (flops and SRAMs), measured from the clock pin. A register's arrival is
 taken midway between its early and late arrival, which is how the port budgets
 count it. The table gives the A0 figures of ``make clock-insertion`` on the
-whole sign-off run of runs record 025, in ns (runs record 026). The B0 run gave
-the same figures within 1 ps.
+whole sign-off run of runs record 030, in ns. The B0 run gave the same figures
+within 1 ps, since B0 keeps A0's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -158,29 +162,29 @@ the same figures within 1 ps.
      - ``hclk`` least to largest
      - ``hclk`` skew
    * - slow (1.08 V, 125 C)
-     - 2.347
-     - 2.123 to 2.760
-     - 0.637
-     - 2.147 to 2.406
-     - 0.448
-     - 0.445 to 0.452
-     - 0.006
-   * - typical (1.20 V, 25 C)
-     - 1.559
-     - 1.403 to 1.835
-     - 0.432
-     - 1.420 to 1.616
-     - 0.284
-     - 0.280 to 0.287
-     - 0.007
-   * - fast (1.32 V, -40 C)
-     - 1.097
-     - 0.981 to 1.291
-     - 0.310
-     - 0.996 to 1.163
-     - 0.194
-     - 0.189 to 0.196
+     - 2.281
+     - 1.979 to 2.807
+     - 0.828
+     - 2.070 to 2.348
+     - 0.480
+     - 0.476 to 0.484
      - 0.008
+   * - typical (1.20 V, 25 C)
+     - 1.480
+     - 1.256 to 1.841
+     - 0.585
+     - 1.313 to 1.541
+     - 0.306
+     - 0.302 to 0.310
+     - 0.008
+   * - fast (1.32 V, -40 C)
+     - 1.020
+     - 0.856 to 1.277
+     - 0.421
+     - 0.892 to 1.076
+     - 0.209
+     - 0.205 to 0.212
+     - 0.007
 
 ``clk`` reaches 5,882 flops and 16 SRAMs, ``hclk`` 91 flops. The SoC's clock
 tree must balance the block's mean insertion delay against the SoC registers
@@ -332,15 +336,15 @@ and must be budgeted at the SoC level.
      - VSS drop
      - Run
    * - A0, 8.70 ns
-     - 38.3 mW
-     - 0.13% (1.6 mV)
-     - 0.11%
-     - whole sign-off run, runs record 021
+     - 38.7 mW
+     - 0.162% (1.94 mV)
+     - 0.114% (1.37 mV)
+     - whole sign-off run, runs record 030
    * - B0, 8.33 ns
-     - 40.0 mW
-     - 0.14% (1.7 mV)
-     - 0.11%
-     - B0 whole sign-off run, runs record 021
+     - 40.4 mW
+     - 0.169% (2.03 mV)
+     - 0.119% (1.43 mV)
+     - B0 whole sign-off run, runs record 030
 
 Fill and density
 ----------------
@@ -403,7 +407,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 from ``scan_in[n]`` to ``scan_out[n]``. No chain crosses clocks or ends on a
 synchronizer's first stage. The chains are ordered by location, as reported in
 ``build/flow/reports/scan_chains.txt`` (lengths below from the run of runs
-record 025).
+record 030).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +431,14 @@ Hand-off views
 ``make views`` writes the views of the final routed A0 database under
 ``build/views`` at 8.70 ns, and ``make views-b0`` those of B0 under
 ``build/views_b0`` at 8.33 ns. Each Liberty model and SPEF is written in a
-session with its corner alone. The same targets then read the views back.
+session with its corner alone. The parasitics are extracted as sign-off
+extracts them (vias at the technology LEF's resistance), and each corner's
+SPEF carries sign-off's capacitance scale in its ``*C_UNIT`` line (1.12 at
+slow, 1.0 at typical, 0.88 at fast). The timing models are written in
+``func`` mode with ideal input drivers. ``make views`` and ``make views-b0``
+check the footprint, ports and pins, and ``make signoff`` checks the rest
+against the whole sign-off run of each revision (``make views-check`` and
+``make views-check-b0``).
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +448,8 @@ session with its corner alone. The same targets then read the views back.
      - Read back by
    * - GDS
      - ``zap_engine.gds``
-     - footprint check (no shape in the notch), pins check; it is the GDS that
-       sign-off's DRC and LVS read, byte for byte
+     - footprint check, pins check; it is the GDS that sign-off's DRC and LVS
+       read, byte for byte
    * - LEF abstract
      - ``zap_engine.lef``
      - footprint check (obstructions, OVERLAP polygon, no pin in the notch),
@@ -448,18 +459,19 @@ session with its corner alone. The same targets then read the views back.
      - ports check, slack check
    * - SPEF, one per corner
      - ``zap_engine_<cell library>.spef``
-     - the block's side of the slack check
+     - SPEF check
    * - Netlist
      - ``zap_engine.v``
-     - ports check, which reads its port list only; the rest is unchecked
-   * - SDC
-     - ``zap_engine.sdc``
-     - unchecked
+     - ports check, SDC check (timed with each mode's SDC)
+   * - SDC, one per mode
+     - ``zap_engine_func.sdc``, ``zap_engine_shift.sdc``
+     - SDC check
 
 The checks are these:
 
-- Footprint check (``flow/check_notch.py``): no wire, via or pin of the block
-  in the notch, in the GDS and the LEF, and the LEF's obstructions give the L.
+- Footprint check (``flow/check_notch.py``): no shape of any drawn layer of the
+  GDS, and no obstruction or pin of the LEF, in the notch; the LEF's
+  obstructions and OVERLAP polygon give the L, and TopMetal2 is left free.
 - Ports check (``flow/check_views.py ports``): the ports of the LEF and of each
   Liberty model equal the netlist's in name, direction and width.
 - Pins check (``flow/check_views.py pins``): every port rectangle of the LEF is
@@ -469,33 +481,32 @@ The checks are these:
   to it.
 - Slack check (``flow/check_views.py slack``): at each corner the setup and
   hold slack of every data port through the Liberty model, in a wrapper, comes
-  within 10 ps of the block's own timing on the views' SPEF under the same
-  port constraints.
+  within 2% of the period of the same ports timed flat on sign-off's own
+  parasitics of that corner, under the same port constraints.
+- SPEF check (``flow/check_views.py spef``): each corner's SPEF holds every net
+  of sign-off's SPEF of that corner, and its total capacitance and resistance
+  lie within 3% of sign-off's.
+- SDC check (``flow/check_views.py sdc``): the netlist view with each mode's
+  SDC, timed at the slow corner on sign-off's SPEF, has two clocks at the
+  mode's periods and gives sign-off's worst setup slack of that mode within
+  10 ps.
 
-The hand-off SDC holds the constraints of the flow, not of the ``func`` or
-``shift`` mode. ``test_mode`` and ``scan_en`` are free in it, every input has
-a drive of 0 beside its ``sg13g2_buf_4`` driving cell, and the port delays are
-referenced to the clock pin of one flop inside the block, which the Liberty
-model does not have (runs record 026).
+The SDC views are written by the timer from the block's constraints, so their
+port delays are referenced to the clock pin of one register inside the block.
+They serve to time the block on its own. At the SoC level the port budgets of
+section Port timing apply.
 
 Open items
 ----------
 
-- The SoC's own tools have not read the views. Only the footprint, ports, pins
-  and slack checks have.
-- The hand-off SDC is unchecked and holds the flow's constraints (see
-  Hand-off views). The port budgets of Port timing are the ones to apply.
-- The Liberty models and the SPEF come from the router's extraction. Sign-off
-  reads the slow corner with 1.12 times the extracted capacitance, and the
-  router's setup slack has come out 0.22 to 0.30 ns better than sign-off's
-  (runs record 021). The models have not been compared with sign-off's timing.
-- The NWell and pSD of the cells at the ends of the rows along the notch's
-  west edge reach 0.24 um into the notch, so the demodulator needs a halo
-  there (see Outline and neighbours).
-- ``clk`` has 0.637 ns of skew at the slow corner (runs record 026). The lanes'
-  registers lie in two groups each and the ungated tree arrives later in the
-  centre than in the north (runs record 024). Port skew and hold pass with it,
-  and the SoC sees arrivals from 2.123 to 2.760 ns.
+- The SoC's own tools have not read the views. Only the project's footprint,
+  ports, pins, slack, SPEF and SDC checks have.
+- ``clk`` has 0.828 ns of skew at the slow corner, and the SoC sees arrivals
+  from 1.979 to 2.807 ns (runs record 030). The lanes' registers lie in two
+  groups each and the ungated tree arrives later in the centre than in the
+  north (runs record 024); a trunk of group buffers cut the skew to 0.696 ns
+  but failed hold at INV0 (runs record 029). Port skew (0.301 ns against
+  0.5 ns) and hold pass with it.
 - The block has no metal or Activ fill and is under the kit's minimum
   densities (runs record 022). Sign-off's DRC leaves density out, and the
   effect of fill on timing is not known.

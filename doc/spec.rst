@@ -656,6 +656,39 @@ above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).
 
+Timing closure
+--------------
+
+Sign-off extracts the routed wires with the kit's extraction rules, takes
+every via at the technology LEF's resistance (22 ohms a cut on Cont, 20 on
+Via1 to Via4, 4 and 2.2 on the top vias) and scales the extracted
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. The flow
+extracts the same way wherever it times routed wires: in the routed repair,
+the B0 round, the final reports and the hand-off views
+(``flow/extraction.tcl``). The platform's own RC settings give the vias 2 ohms
+a cut, and with them the flow read long nets and the clock tree up to 0.78 ns
+faster than sign-off (runs record 028).
+
+The constraints compute each port budget from the clock tree's mean arrival
+when they are read, so every session reads them after its parasitics.
+
+We hold the flow's timing to sign-off's within 2% of the period, on the 100
+worst setup endpoints at the slow corner and the 100 worst hold endpoints at
+the fast one (``flow/correlation.py``, run by ``make signoff``). Within that
+bound a flow slack of 2% of the period or more means a sign-off slack of 0
+or more, so the repairs aim at that figure:
+
+- the routed repair aims at 2% of the period for setup on the slow corner's
+  capacitance and for hold on the fast corner's (0.174 ns at 8.70 ns), and
+  setup is checked on the slow corner again after the hold repair;
+- the B0 round aims at 2% of its own period for setup (0.167 ns). Hold does
+  not move with the period, so the round aims at A0's worst hold slack, less
+  5 ps, and repairs only what its own changes make worse.
+
+The router's extraction reads about 2% more capacitance than sign-off's on
+most nets, so the flow reads deep setup paths up to about 0.1 ns worse than
+sign-off does.
+
 RTL freeze
 ----------
 
@@ -666,7 +699,9 @@ change needs a reason from a report, a review or a failing test, and CI
 measures coverage at every landing. B0 is made from this netlist by timing ECO
 on the routed A0 database. After the freeze the notch's routing blockage was
 moved to keep every wire out of the notch (runs record 021), which rebuilt A0
-from the same RTL, outline and pins.
+from the same RTL, outline and pins. So did the rows that now end inside the
+L along the notch, the extraction at sign-off's corners and the clock buffer
+list (runs record 028).
 
 The outline and pins are frozen with it. ``FLOORPLAN_HEIGHT`` in the flow
 settings holds H at the value that the first synthesis gave.
@@ -703,17 +738,40 @@ rebuild the A0 database, and ``make eco`` runs one round on it:
   place;
 - fillers are taken out, setup and hold are repaired on extracted wires and
   the changed nets routed again, then slew and load, and fillers go back.
-  Setup aims at 0.4 ns at 8.33 ns in the router's extraction, which sign-off
-  read 0.22 to 0.30 ns worse, so B0 keeps 2% of its period or more. Hold
-  does not depend on the period, so the round aims at A0's own worst hold
-  slack and repairs only what its changes make worse;
+  The aims are those of section Timing closure;
 - the final report and the GDS merge of the stock flow run on the result.
 
 A round may size, buffer, restructure or move cells. All rounds together may
-add or resize at most 4% of A0's 61,382 standard cells (fill aside), which is
-2,455 cells. The B0 sign-off configuration holds that share as a goal, the
+add or resize at most 4% of A0's 61,868 standard cells (fill aside), which is
+2,474 cells. The B0 sign-off configuration holds that share as a goal, the
 period as a goal of 8.33 ns, and ports, pins, pin order, outline and clock tree
 as frozen against the A0 DEF. Logic is held by equivalence to the frozen
 netlist rather than by the frozen logic kind, because restructuring is allowed.
 SRAM placement, the grid and the die are held by ``flow/check_frozen.py``,
 which ``make eco`` runs on every round.
+
+Each round is recorded in the table below and in its runs record, which lists
+every changed instance (``build/flow/b0/changed_instances.tsv``, written by the
+frozen check). Slacks are sign-off's in ns, before the round on the A0
+database at 8.33 ns and after it on B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changed instances
+     - Setup, func, slow / typ / fast
+     - Setup, shift, slow
+     - Hold, func and shift, slow / typ / fast
+     - Equivalence, frozen checks, sign-off
+     - Share of the 4% budget
+   * - 1 (runs record 030)
+     - 3 added, 20 resized, 5 resized and moved, 21 moved: 28 added or
+       resized, 0.05% of A0's cells
+     - before -0.013 / +2.307 / +2.941, after +0.247 / +2.308 / +2.941
+     - before +0.536, after +0.597
+     - +0.339 / +0.186 / +0.093 before, +0.340 / +0.186 / +0.093 after
+     - equal to the frozen netlist; ports, pins, pin order, outline and
+       clock tree unchanged, macros, grid and die unchanged; SIGNOFF PASS
+     - 1.1% of the budget (28 of 2,474 cells)
+
