@@ -140,7 +140,7 @@ it. ``flow/correlation.py`` on the flow's final reports against those runs:
 Clock slew at typical came to 124 ps, port skew to 0.301 ns and clk skew to
 0.828 ns (0.637 ns in record 025). The routed repair's hold call stopped at
 +0.096 ns against its aim of 0.174 ns, as most of its later rounds were undone
-for lack of routes (RCX-0953 in the tool notes). The views check held each
+for lack of routes (tool notes, section Routing). The views check held each
 Liberty model within 55 ps of sign-off's parasitics at the slow corner, 30 ps
 at typical and 14 ps at fast, each view's SPEF within 1.7% of sign-off's
 capacitance and 0.5% of its resistance, and the SDC of each mode reproduced
