@@ -340,3 +340,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - cell area 913,565 um2 (A0), 913,634 um2 (B0)
+   * - 031 release run of 1.0
+     - sign-off of A0 and B0 with the record check, every project script
+     - +0.357
+     - 0
+     - +0.247 (B0)
+     - +0.093
+     -
+     - 0
+     - DEFs equal to record 030's
