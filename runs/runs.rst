@@ -313,6 +313,24 @@ corner on the main clock; the stage says which parasitics.
      -
      -
      - clk mean arrival 2.347, 1.559, 1.097 ns (slow, typical, fast)
+   * - 028 run A: flow at sign-off's corners, first tree (failed clock slew)
+     - routed, sign-off slack, electrical and clocks of A0
+     - +0.250
+     - 0
+     -
+     - +0.156
+     -
+     - 0
+     - clock slew 177 ps at typical on 17 pins (limit 150), a leaf of sg13g2_buf_1
+   * - 028 run B: tree built with the LEF's via resistance (failed hold, dropped)
+     - routed, flow's own extraction at sign-off's corners
+     - +0.382
+     - 0
+     -
+     - -0.169
+     -
+     - 0
+     - hold misses at INV0's mask and data pins, routed repair rounds undone
    * - 028 rows inside the L, flow timed at sign-off's corners, clock leaf sizes
      - routed, sign-off slack, electrical and clocks of A0 and B0
      - +0.357
