@@ -1,11 +1,12 @@
 include flow/flow.mk
 include flow/scan.mk
+include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation clock-insertion eco-probe signoff worst-paths help
+.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation fill-effect density clock-insertion eco-probe signoff worst-paths help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -66,11 +67,11 @@ define write_views
 	ls -l $(1)
 endef
 
-views: $(FLOW_BUILD)/defs/6_final.def
-	$(call write_views,build/views,$(FLOW_BUILD)/6_final.gds,$(ORFS_RESULTS)/6_final.odb,8.70)
+views: $(FLOW_BUILD)/6_filled.gds
+	$(call write_views,build/views,$(FLOW_BUILD)/6_filled.gds,$(ORFS_RESULTS)/6_final.odb,8.70)
 
-views-b0: $(B0_BUILD)/6_final.def
-	$(call write_views,build/views_b0,$(B0_BUILD)/6_final.gds,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
+views-b0: $(B0_BUILD)/6_filled.gds
+	$(call write_views,build/views_b0,$(B0_BUILD)/6_filled.gds,$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
 
 # VIEWS AGAINST SIGN-OFF
 # Each Liberty model's port slack, in a wrapper, against the same ports timed flat on
@@ -96,6 +97,22 @@ define check_views
 	done
 	python3 flow/check_views.py sdc $(1) $(4) $(3)
 endef
+
+# FILL AGAINST SIGN-OFF
+# Sign-off's slack at its 100 worst endpoints of each mode, moved by what the fill, as
+# grounded metal, changes in the flow's own slack there (make fill-timing).
+fill-effect:
+	python3 flow/fill_effect.py $(FLOW_BUILD)/fill_timing build/signoff_full
+	python3 flow/fill_effect.py $(B0_BUILD)/fill_timing build/signoff_b0
+
+# LAYER DENSITY
+# The kit's density rules on each filled GDS, by sign-off's DRC with density on. They
+# are written for a whole chip, so they stay out of the block's own configurations, and
+# make signoff leaves them out.
+density: $(FLOW_BUILD)/6_filled.gds $(B0_BUILD)/6_filled.gds
+	-signoff run signoff/zap_engine_density.toml --only drc -j 4 --out build/density_a0
+	-signoff run signoff/zap_engine_density.toml --only drc -j 4 --out build/density_b0 \
+	    -D def=$(B0_BUILD)/6_final.def -D gds=$(B0_BUILD)/6_filled.gds
 
 # FLOW AGAINST SIGN-OFF
 # The flow's own endpoint slack on its extraction, against sign-off's, on the 100 worst
@@ -148,10 +165,10 @@ eco-probe: $(B0_BUILD)/6_final.def
 # Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
 # both, and the project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
-signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0
+signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0 fill-timing equiv-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory views-check views-check-b0 correlation eco-probe
+	$(MAKE) --no-print-directory views-check views-check-b0 correlation fill-effect eco-probe
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)
 	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70

@@ -210,3 +210,56 @@ place-picture: $(FLOW_BUILD)/defs/3_3_place_gp.def
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd png=$(FLOW_BUILD)/pictures/3_3_place_gp.png
 
 .DEFAULT_GOAL := $(FLOW_OUTER_GOAL)
+
+# FILL
+# The kit's Activ, GatPoly and metal fill over the L, added to the GDS alone after each
+# revision's last routing change. B0's round starts from A0's database before fill, so
+# the fill of each revision is made from its own final GDS.
+FILL_INPUTS = flow/fill.py flow/check_notch.py flow/config.mk
+
+define fill_gds
+	rm -rf $(1)/fill $(1)/6_filled.gds
+	mkdir -p $(1)/fill
+	python3 flow/fill.py flow/config.mk $(1)/6_final.gds $(1)/6_filled.gds --shapes $(1)/fill/shapes.txt \
+	    --work $(1)/fill > $(1)/fill/fill.log 2>&1 || { tail -5 $(1)/fill/fill.log; exit 1; }
+	grep "^fill:" $(1)/fill/fill.log
+endef
+
+$(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/defs/6_final.def FORCE
+	$(call content_stamp,$(FILL_INPUTS) $(FLOW_BUILD)/defs/6_final.def,)
+
+$(FLOW_BUILD)/6_filled.gds: $(FLOW_BUILD)/fill.stamp
+	$(call fill_gds,$(FLOW_BUILD))
+
+$(B0_BUILD)/fill.stamp: $(B0_BUILD)/6_final.def FORCE
+	$(call content_stamp,$(FILL_INPUTS) $(B0_BUILD)/6_final.def,)
+
+$(B0_BUILD)/6_filled.gds: $(B0_BUILD)/fill.stamp
+	$(call fill_gds,$(B0_BUILD))
+
+fill: $(FLOW_BUILD)/6_filled.gds $(B0_BUILD)/6_filled.gds
+
+# TIMING WITH FILL
+# Each revision and mode timed on the flow's extraction at sign-off's corners, without
+# the fill and with it as grounded metal, for flow/fill_effect.py.
+define fill_timing
+	rm -rf $(3)
+	mkdir -p $(3)
+	for run in plain:func:slow plain:func:fast filled:func:slow filled:func:fast \
+	           plain:shift:slow plain:shift:fast filled:shift:slow filled:shift:fast; do \
+	    kind=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	    period=$(4); [ $$mode = shift ] && period=40.0; \
+	    shapes=; [ $$kind = filled ] && shapes=$(1)/fill/shapes.txt; \
+	    $(REPORT_ENV) ZAP_MODE=$$mode CLK_PERIOD=$$period CORNER=$$corner PARASITICS=extraction ODB_FILE=$(2) \
+	        GUIDE_FILE= FILL_SHAPES=$$shapes REPORT=$(3)/$${kind}_$${mode}_$$corner.txt \
+	        $(ROUTER_RUN) flow/report_stage.tcl > $(3)/$${kind}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(3)/$${kind}_$${mode}_$$corner.log; exit 1; }; \
+	    head -2 $(3)/$${kind}_$${mode}_$$corner.txt; \
+	done
+	grep "fill_shapes:" $(3)/filled_func_slow.log
+endef
+
+.PHONY: fill fill-timing
+fill-timing: fill
+	$(call fill_timing,$(FLOW_BUILD),$(ORFS_RESULTS)/6_final.odb,$(FLOW_BUILD)/fill_timing,8.70)
+	$(call fill_timing,$(B0_BUILD),$(B0_RESULTS)/6_final.odb,$(B0_BUILD)/fill_timing,$(B0_PERIOD))

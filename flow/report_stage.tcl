@@ -12,6 +12,9 @@ foreach macro {512x32 64x64 256x48 256x16} {
     read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macro_view.lib
 }
 read_db $::env(ODB_FILE)
+if {[info exists ::env(FILL_SHAPES)] && $::env(FILL_SHAPES) ne ""} {
+    source $::env(ZAP_FLOW)/fill_shapes.tcl
+}
 source $platform/setRC.tcl
 source $::env(ZAP_FLOW)/extraction.tcl
 

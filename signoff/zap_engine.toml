@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/zap_engine.v"
 def = "build/flow/defs/6_final.def"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/6_filled.gds"
 
 # MODES
 [[mode]]

@@ -10,7 +10,7 @@ b0_dir = "build/flow/b0"
 [files]
 synth = "build/synth/zap_engine.v"
 def = "$b0_dir/6_final.def"
-gds = "$b0_dir/6_final.gds"
+gds = "$b0_dir/6_filled.gds"
 
 # FROZEN
 # Logic is held by equivalence to the frozen netlist, since restructuring is allowed.

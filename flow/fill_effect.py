@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+ENDPOINTS = 100
+CHECKS = (("setup", "max", "slow", "slow_1p08V_125C"), ("hold", "min", "fast", "fast_1p32V_m40C"))
+MODES = ("func", "shift")
+
+
+def flow_slacks(path):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 2:
+            raise SystemExit(f"fill_effect: unparsed line in {path}: {line}")
+        table[fields[0]] = min(float(fields[1]), table.get(fields[0], float("inf")))
+    if not table:
+        raise SystemExit(f"fill_effect: {path} is empty")
+    return table
+
+
+def signoff_slacks(path, check):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and fields[1] == check:
+            table[fields[5]] = min(float(fields[4]), table.get(fields[5], float("inf")))
+    if not table:
+        raise SystemExit(f"fill_effect: no {check} slack rows in {path}")
+    return table
+
+
+# Sign-off's slack at each of its worst endpoints, moved by what the fill changes in the
+# flow's own slack at that endpoint (grounded fill less no fill).
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: fill_effect.py FILL_TIMING_DIR SIGNOFF_OUT")
+    runs, signoff = Path(sys.argv[1]), Path(sys.argv[2])
+    faults = 0
+    print(f"{runs} against {signoff}")
+    print(f"{'mode':6} {'check':6} {'endpoints':>9} {'sign-off':>9} {'with fill':>9} {'change min':>10} "
+          f"{'max':>7} {'mean':>7} {'all ends min':>12}")
+    for mode in MODES:
+        for name, check, corner, signoff_corner in CHECKS:
+            plain = flow_slacks(runs / f"plain_{mode}_{corner}.ends")
+            filled = flow_slacks(runs / f"filled_{mode}_{corner}.ends")
+            reference = signoff_slacks(signoff / "timing" / mode / signoff_corner / "sta.tsv", check)
+            worst = sorted(reference, key=reference.get)[:ENDPOINTS]
+            missing = [end for end in worst if end not in plain or end not in filled]
+            if missing:
+                print(f"  {mode} {name}: {len(missing)} of sign-off's worst endpoints not timed, such as {missing[0]}")
+                faults += len(missing)
+                continue
+            change = {end: filled[end] - plain[end] for end in worst}
+            estimate = {end: reference[end] + change[end] for end in worst}
+            every = [filled[end] - plain[end] for end in plain if end in filled]
+            low = min(estimate, key=estimate.get)
+            print(f"{mode:6} {name:6} {len(worst):9d} {reference[worst[0]]:9.3f} {estimate[low]:9.3f} "
+                  f"{min(change.values()):10.3f} {max(change.values()):7.3f} "
+                  f"{sum(change.values()) / len(change):7.3f} {min(every):12.3f}")
+            short = [end for end in worst if estimate[end] < 0]
+            for end in short[:5]:
+                print(f"  {mode} {name} {end}: sign-off {reference[end]:+.3f}, fill {change[end]:+.3f} ns")
+            faults += len(short)
+    print(f"{'PASS' if not faults else 'FAIL'} fill_effect: {faults} endpoints below zero slack with fill")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
