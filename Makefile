@@ -110,9 +110,14 @@ fill-effect:
 # are written for a whole chip, so they stay out of the block's own configurations, and
 # make signoff leaves them out.
 density: $(FLOW_BUILD)/6_filled.gds $(B0_BUILD)/6_filled.gds
-	-signoff run signoff/zap_engine_density.toml --only drc -j 4 --out build/density_a0
-	-signoff run signoff/zap_engine_density.toml --only drc -j 4 --out build/density_b0 \
-	    -D def=$(B0_BUILD)/6_final.def -D gds=$(B0_BUILD)/6_filled.gds
+	signoff run signoff/zap_engine_density.toml --only drc -j 3 --out build/density_a0 > build/density_a0.log 2>&1 & \
+	signoff run signoff/zap_engine_density.toml --only drc -j 3 --out build/density_b0 \
+	    -D def=$(B0_BUILD)/6_final.def -D gds=$(B0_BUILD)/6_filled.gds > build/density_b0.log 2>&1 & \
+	wait
+	cat build/density_a0.log build/density_b0.log
+	@# The TopMetal2 minimum fails by design, so only a run that ends without a verdict fails here.
+	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_a0.log
+	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_b0.log
 
 # FLOW AGAINST SIGN-OFF
 # The flow's own endpoint slack on its extraction, against sign-off's, on the 100 worst
@@ -162,12 +167,15 @@ eco-probe: $(B0_BUILD)/6_final.def
 	signoff run $(SIGNOFF_B0_CONFIG) --only frozen,equiv -D b0_dir=$(FLOW_BUILD)/b0_probe -j $(SIGNOFF_CORES) --out build/signoff_b0_probe
 
 # FULL SIGN-OFF
-# Every stage from the RTL to the GDS of A0 and of the B0 ECO, the sign-off command on
-# both, and the project's own checks. It runs outside CI. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# Every stage from the RTL to the filled GDS of A0 and of the B0 ECO, the sign-off
+# command on both side by side, and the project's own checks. It runs outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0 fill-timing equiv-final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS) > build/signoff_full.log 2>&1 & a0=$$!; \
+	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
+	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; \
+	cat build/signoff_full.log build/signoff_b0.log; \
+	test $$a0_status = 0 && test $$b0_status = 0
 	$(MAKE) --no-print-directory views-check views-check-b0 correlation fill-effect eco-probe
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)

@@ -78,6 +78,7 @@ def scratch_front_end(layout, top, die, shape, path):
     srams = instance_boxes(top, SRAM_PREFIX)
     free = (shape - cells - srams.sized(um(layout, SRAM_SPACE["Activ"]))).sized(um(layout, 2.0))
     outlines = kdb.Region()
+    outlines.merged_semantics = False
     for instance in top.each_inst():
         if instance.cell.name.startswith(CELL_PREFIX):
             outlines.insert(instance.bbox())
