@@ -349,55 +349,136 @@ and must be budgeted at the SoC level.
 Fill and density
 ----------------
 
-The block carries filler cells in its rows but no metal or Activ fill. Without
-fill its GDS is under the kit's minimum densities on Activ and on Metal1 to
-TopMetal1 (runs record 022). The SoC's chip-level fill must bring the block up
-to these minimums over the die and in every 800 by 800 um window, keeping the
-kit's spacing from the block's shapes.
+Both revisions are handed over filled. After each revision's last routing
+change (A0 after its routed repair, B0 after its ECO round) ``make`` runs the
+kit's own fill script from the installed PDK over the L and adds its shapes
+to the final GDS (``flow/fill.py``). The fill covers Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1, on the kit's filler datatype 22, flat in the block's top
+cell. Nothing is placed in the notch or on TopMetal2. The fill keeps the kit's
+spacing to the block's own shapes, and the same spacing to the L's edges
+(0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Activ and
+GatPoly). Activ and GatPoly fill stay off every cell's outline and 1.1 um off
+every SRAM. Metal1 to Metal4 fill stays 0.42 um off every SRAM, whose layout
+owns those layers. The GDS draws the L on prBoundary (189/0), which the kit's
+density rules take as the block's area.
 
-.. list-table::
+The B0 round starts from A0's routed database before fill, so B0 has its own
+fill, made from its own final GDS.
+
+We measured density with the kit's density rules as sign-off runs them (DRC
+with density on, ``make density``) on each filled GDS (runs record 032).
+
+.. list-table:: Density of the filled A0 GDS (``flow/density_table.py``; B0 within 0.1 point)
    :header-rows: 1
 
    * - Layer
-     - Density over the die
-     - Minimum
-     - Windows under 25%
+     - Over the L
+     - Lowest 800 um window
+     - Kit's minimum
    * - Activ
-     - 28.2%
-     - 35%
-     - 8
+     - 34.7%
+     - 32.4%
+     - 35%, 25% in a window
+   * - GatPoly
+     - 24.0%
+     - 21.1%
+     - 15%
    * - Metal1
-     - 22.7%
-     - 35%
-     - 12
+     - 27.9%
+     - 23.8%
+     - 35%, 25% in a window
    * - Metal2
-     - 13.1%
-     - 35%
-     - 24
+     - 23.8%
+     - 16.5%
+     - 35%, 25% in a window
    * - Metal3
-     - 17.0%
-     - 35%
-     - 23
+     - 25.3%
+     - 21.5%
+     - 35%, 25% in a window
    * - Metal4
-     - 17.7%
-     - 35%
-     - 21
+     - 27.9%
+     - 21.3%
+     - 35%, 25% in a window
    * - Metal5
-     - 15.0%
-     - 35%
-     - 24
+     - 23.7%
+     - 21.7%
+     - 35%, 25% in a window
    * - TopMetal1
-     - 4.8%
-     - 25%
-     - not checked by window
-   * - TopMetal2
-     - 0%
-     - 25%
-     - not checked by window
+     - 32.4%
+     - 26.6%
+     - 25%, no window rule
 
-The die here is the bounding box, and the notch (18% of it) is empty. No fill
-has been tried on the block, so its effect on the block's timing is not known,
-and the hand-off SPEF holds no fill.
+GatPoly and TopMetal1 meet the kit's minimums, Activ meets its window minimum
+inside the L, and no layer comes near a maximum. Activ
+misses the global minimum by 0.3 points and Metal1 to Metal5 by 7 to 11
+points, and Metal1 to Metal5 also have windows whose part inside
+the L is under 25% (3, 14, 8, 4 and 16 of the 24 windows). The kit's rules
+also flag the windows that straddle the notch on Activ and the metals, because
+they count the notch's empty area. The SRAMs take 28.7% of the L and keep fill off
+Metal1 to Metal4, rows and SRAMs leave little room for Activ fill, and between
+the via pads the free metal comes in pieces too small for the kit's fill
+squares (runs record 032).
+
+The SoC must not add anything inside the L on Activ to TopMetal1: the LEF
+obstructs Metal1 to TopMetal1 over the whole L, and the block's fill already
+stands there. The SoC must add:
+
+- TopMetal2 fill over the L. TopMetal2 is the SoC's layer, and the kit asks
+  for 25% of it over the whole chip.
+- Fill of its own in the notch, with the demodulator, so that the 800 by
+  800 um windows that straddle the notch's edges meet the window rules.
+- Enough density elsewhere on the chip to bring the chip-level figures of the
+  layers that the block leaves under 35% up to the kit's minimum.
+
+The kit's density rules are written for a whole chip, so they are not part of
+the block's sign-off configurations. Their TopMetal2 minimum alone fails every
+block that leaves TopMetal2 to the SoC.
+
+Sign-off's extraction reads the routed DEF, which holds no fill, so the
+signed-off timing leaves the fill out. We bounded the fill's effect by timing
+each revision with its fill as grounded metal (``make fill-timing``, runs
+record 032), which overstates the effect of floating fill, and moved
+sign-off's slack at its 100 worst endpoints of each mode by what the fill
+changed there (``make fill-effect``).
+
+.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 033)
+   :header-rows: 1
+
+   * - Revision, mode
+     - Setup
+     - Setup with fill
+     - Hold
+     - Hold with fill
+   * - A0 func, 8.70 ns
+     - +0.357
+     - +0.318
+     - +0.093
+     - +0.095
+   * - A0 shift, 40 ns
+     - +0.536
+     - +0.485
+     - +0.093
+     - +0.095
+   * - B0 func, 8.33 ns
+     - +0.247
+     - +0.165
+     - +0.093
+     - +0.095
+   * - B0 shift, 40 ns
+     - +0.597
+     - +0.547
+     - +0.093
+     - +0.095
+
+At single endpoints among the 100 worst the fill took up to 0.169 ns (A0) and
+0.187 ns (B0) of setup, and moved hold by -0.005 to +0.020 ns. No endpoint
+fell below zero, so no spacing of fill to critical or clock nets was needed.
+
+The hand-off SPEF and Liberty models are written from the routed database and
+leave the fill out, as sign-off's timing does. With the fill as grounded metal the slow corner's total net
+capacitance is 2.0% higher, and the slack figures above give its effect at the
+block's endpoints. The views therefore read setup up to 0.19 ns better, at an
+endpoint, than the filled block can be, by a bound that overstates floating fill.
 
 Scan
 ----
@@ -446,10 +527,10 @@ against the whole sign-off run of each revision (``make views-check`` and
    * - View
      - File
      - Read back by
-   * - GDS
+   * - GDS, with fill
      - ``zap_engine.gds``
-     - footprint check, pins check; it is the GDS that sign-off's DRC and LVS
-       read, byte for byte
+     - footprint check, pins check; it is the filled GDS that sign-off's DRC
+       and LVS read, byte for byte
    * - LEF abstract
      - ``zap_engine.lef``
      - footprint check (obstructions, OVERLAP polygon, no pin in the notch),
@@ -491,6 +572,14 @@ The checks are these:
   mode's periods and gives sign-off's worst setup slack of that mode within
   10 ps.
 
+The netlist view is the routed netlist of the revision. Sign-off's equiv
+check proves it equal to the synthesized netlist. Sign-off's rtl check, which
+compares it with the RTL, passes with a note: 372 of its 21,489 compare points (products and outputs of the lanes) rest on 20,000 random cycles and not on a proof. The project's own
+equivalence check proves the netlist after global placement (``make equiv``,
+run by ``make check``) and the routed netlists of A0 and B0 (``make
+equiv-final``, run by ``make signoff``) equal to the RTL in full, with
+``scan_en`` at 0 (runs record 033).
+
 The SDC views are written by the timer from the block's constraints, so their
 port delays are referenced to the clock pin of one register inside the block.
 They serve to time the block on its own. At the SoC level the port budgets of
@@ -507,7 +596,9 @@ Open items
   north (runs record 024); a trunk of group buffers cut the skew to 0.696 ns
   but failed hold at INV0 (runs record 029). Port skew (0.301 ns against
   0.5 ns) and hold pass with it.
-- The block has no metal or Activ fill and is under the kit's minimum
-  densities (runs record 022). Sign-off's DRC leaves density out, and the
-  effect of fill on timing is not known.
+- Activ (34.7%) and Metal1 to Metal5 (23.7% to 27.9%) stay under the kit's 35%
+  global minimum over the L, and Metal1 to Metal5 under 25% in some windows,
+  with the kit's fill in place (runs record 032).
+- Sign-off's timing and the hand-off SPEF and models leave the fill out. Its
+  effect is bounded in section Fill and density.
 - The workload power behind the IR figures leaves out glitches.

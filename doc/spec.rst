@@ -689,6 +689,18 @@ The router's extraction reads about 2% more capacitance than sign-off's on
 most nets, so the flow reads deep setup paths up to about 0.1 ns worse than
 sign-off does.
 
+The fill is added to the GDS alone, after the last routing change, and
+sign-off's extraction reads the DEF, so the signed-off slack leaves the fill
+out. We time each revision again with its fill in the database as grounded
+metal, which couples more than floating fill does, and move sign-off's slack at
+its 100 worst endpoints of each mode by the change that the fill makes there
+(``flow/fill_effect.py``, run by ``make signoff``). In release 1.1 the fill takes at most 0.039 ns of A0's setup margin
+(+0.357 to +0.318 ns) and 0.082 ns of B0's (+0.247 to +0.165 ns), up to
+0.187 ns at a single endpoint of the 100 worst, and leaves hold where it was
+(+0.093 to +0.095 ns), runs records 032 and 033. The margin of 2% of the period
+that the repairs aim at is meant for the flow's correlation with sign-off, not
+for fill, and B0's setup margin with fill is about the size of that bound.
+
 RTL freeze
 ----------
 

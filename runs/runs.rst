@@ -367,3 +367,21 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - DEFs equal to record 030's
+   * - 032 fill of A0 and B0, density, timing with fill
+     - filled GDS, sign-off DRC and LVS of A0, density of both
+     - +0.258 flow, grounded fill
+     -
+     - +0.121 flow, grounded fill (B0)
+     - +0.098 flow, grounded fill
+     -
+     - 1,188 AFil.c, then 0
+     - lowest density over the L Metal5 23.7%, Activ 34.7%
+   * - 033 release run of 1.1
+     - sign-off of A0 and B0 on the filled GDSs, every project script
+     - +0.357 (+0.318 with grounded fill)
+     - 0
+     - +0.247 (+0.165 with grounded fill, B0)
+     - +0.093
+     -
+     - 0
+     - DEFs equal to record 030's
