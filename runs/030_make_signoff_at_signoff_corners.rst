@@ -17,7 +17,7 @@ check, the ports and pins checks of both revisions' views (0 faults each), B0's
 frozen check (16 macros, grid and die unchanged), the views checks against sign-off
 (slack, SPEF and SDC, 0 faults), the correlation of the flow with sign-off (0
 endpoints beyond 2% of the period) and the B0 probe (frozen and equivalence
-passed). The routed DEFs are the ones of record 028 byte for byte (A0 2367211c...,
+passed). The routed DEFs are the ones of record 028 byte for byte (md5 of the DEF: A0 2367211c...,
 B0 25831838...).
 
 .. list-table::

@@ -9,7 +9,7 @@ took 63 minutes and ended with exit 0::
     SIGNOFF PASS zap_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS zap_engine_b0: 31 passed; not applicable: rebuilt, levels, faults
 
-Both routed DEFs are those of records 028 and 030 byte for byte (A0 2367211c...,
+Both routed DEFs are those of records 028 and 030 byte for byte (md5 of the DEF: A0 2367211c...,
 B0 25831838...), so every figure of record 030 stands: setup +0.357 ns at 8.70 ns
 and +0.247 ns at 8.33 ns, hold +0.093 ns, the worst paths and the clock insertion
 table. The project's own scripts passed as in record 030: model self-test,
