@@ -14,6 +14,8 @@ help:
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
 	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
+	@echo "make fill       the kit's fill over the L of A0's and B0's GDS; make fill-timing: both timed with the fill as grounded metal"
+	@echo "make density    the kit's density rules on both filled GDSs; make equiv-final: the routed netlists against the RTL"
 	@echo "make clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70   clock arrival and skew of a sign-off run at each corner"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
 	@echo "make worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70   five worst setup and hold paths of a whole sign-off run"
