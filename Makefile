@@ -1,6 +1,5 @@
 include flow/flow.mk
 include flow/scan.mk
-include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml

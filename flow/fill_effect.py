@@ -2,32 +2,11 @@
 import sys
 from pathlib import Path
 
+from correlation import flow_slacks, signoff_slacks
+
 ENDPOINTS = 100
 CHECKS = (("setup", "max", "slow", "slow_1p08V_125C"), ("hold", "min", "fast", "fast_1p32V_m40C"))
 MODES = ("func", "shift")
-
-
-def flow_slacks(path):
-    table = {}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        if len(fields) != 2:
-            raise SystemExit(f"fill_effect: unparsed line in {path}: {line}")
-        table[fields[0]] = min(float(fields[1]), table.get(fields[0], float("inf")))
-    if not table:
-        raise SystemExit(f"fill_effect: {path} is empty")
-    return table
-
-
-def signoff_slacks(path, check):
-    table = {}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] == "slack" and fields[1] == check:
-            table[fields[5]] = min(float(fields[4]), table.get(fields[5], float("inf")))
-    if not table:
-        raise SystemExit(f"fill_effect: no {check} slack rows in {path}")
-    return table
 
 
 # Sign-off's slack at each of its worst endpoints, moved by what the fill changes in the
