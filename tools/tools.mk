@@ -44,14 +44,14 @@ DROP_SCAN_OUT = import re, sys; text = open(sys.argv[1]).read(); \
     text = text[:head.start(1)] + ports + text[head.end(1):]; \
     open(sys.argv[2], "w").write(re.sub(r"output\s*\[7:0\]\s*scan_out\s*;", "wire [7:0] scan_out;", text))
 
-.PHONY: equiv
-equiv: build/flow/defs/3_3_place_gp.def
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+# The job for one netlist: $(1) is the folder, $(2) the netlist.
+define equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top zap_engine $(addprefix --lib ,$(EQUIV_LIBS)) -I rtl --remove-port scan_out \
-	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	python3 -c '$(DROP_SCAN_OUT)' build/flow/defs/3_3_place_gp.v $(EQUIV_DIR)/in/net.v
-	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1
+	python3 -c '$(DROP_SCAN_OUT)' $(2) $(1)/in/net.v
+	cp -r build/synth/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -67,5 +67,15 @@ equiv: build/flow/defs/3_3_place_gp.def
 	  echo "hints: [in/stages]"; \
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_EXE) --config job.yaml
+	  echo "log_file: equiv.log"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml
+endef
+
+.PHONY: equiv equiv-final
+equiv: build/flow/defs/3_3_place_gp.def
+	$(call equiv_job,$(EQUIV_DIR),build/flow/defs/3_3_place_gp.v)
+
+# The routed netlists of A0 and B0 against the RTL, in the same way.
+equiv-final: build/flow/defs/6_final.def build/flow/b0/6_final.def
+	$(call equiv_job,build/equiv_a0,$(ORFS_RESULTS)/6_final.v)
+	$(call equiv_job,build/equiv_b0,$(B0_RESULTS)/6_final.v)
