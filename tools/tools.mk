@@ -38,11 +38,6 @@ EQUIV_DIR := build/equiv
 comma := ,
 EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,512x32 64x64 256x48 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
-DROP_SCAN_OUT = import re, sys; text = open(sys.argv[1]).read(); \
-    head = re.search(r"module zap_engine\s*\((.*?)\);", text, re.S); \
-    ports = ", ".join(port.strip() for port in head[1].split(",") if port.strip() != "scan_out"); \
-    text = text[:head.start(1)] + ports + text[head.end(1):]; \
-    open(sys.argv[2], "w").write(re.sub(r"output\s*\[7:0\]\s*scan_out\s*;", "wire [7:0] scan_out;", text))
 
 # The job for one netlist: $(1) is the folder, $(2) the netlist.
 define equiv_job
@@ -50,7 +45,7 @@ define equiv_job
 	mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top zap_engine $(addprefix --lib ,$(EQUIV_LIBS)) -I rtl --remove-port scan_out \
 	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1
-	python3 -c '$(DROP_SCAN_OUT)' $(2) $(1)/in/net.v
+	python3 flow/drop_scan_out.py $(2) $(1)/in/net.v
 	cp -r build/synth/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
