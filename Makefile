@@ -13,7 +13,7 @@ help:
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
 	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
-	@echo "make fill       the kit's fill over the L of A0's and B0's GDS; make fill-timing: both timed with the fill as grounded metal"
+	@echo "make fill       the kit's fill and our own fill to the density target over the L of A0 and B0; make fill-timing: both timed with the fill as grounded metal"
 	@echo "make density    the kit's density rules on both filled GDSs; make equiv-final: the routed netlists against the RTL"
 	@echo "make clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70   clock arrival and skew of a sign-off run at each corner"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
@@ -100,8 +100,8 @@ define check_views
 endef
 
 # FILL AGAINST SIGN-OFF
-# Sign-off's slack at its 100 worst endpoints of each mode, moved by what the fill, as
-# grounded metal, changes in the flow's own slack there (make fill-timing).
+# Sign-off's slack at every endpoint that both timers report, in each mode, moved by what
+# the fill, as grounded metal, changes in the flow's own slack there (make fill-timing).
 fill-effect:
 	python3 flow/fill_effect.py $(FLOW_BUILD)/fill_timing build/signoff_full
 	python3 flow/fill_effect.py $(B0_BUILD)/fill_timing build/signoff_b0
@@ -171,7 +171,7 @@ eco-probe: $(B0_BUILD)/6_final.def
 # Every stage from the RTL to the filled GDS of A0 and of the B0 ECO, the sign-off
 # command on both side by side, and the project's own checks. It runs outside CI.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: model-test xreset bench final floorplan-check scan-flush views eco views-b0 fill-timing equiv-final
+signoff: model-test xreset bench final floorplan-check scan-flush eco fill views views-b0 fill-timing equiv-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS) > build/signoff_full.log 2>&1 & a0=$$!; \
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
 	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; \

@@ -10,6 +10,7 @@ import klayout.db as kdb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_notch import notch_box  # noqa: E402
+import fill_target  # noqa: E402
 
 # LAYERS
 # GDS layer numbers of the kit. Fill goes on datatype 22, and datatype 23 keeps the
@@ -98,7 +99,7 @@ def scratch_front_end(layout, top, die, shape, path):
     scratch.write(str(path))
 
 
-def scratch_metal(layout, top, die, shape, path):
+def scratch_metal(layout, top, die, shape, listed, path):
     scratch = kdb.Layout()
     scratch.assign(layout)
     cell = scratch.cell(top.name)
@@ -125,6 +126,9 @@ def scratch_metal(layout, top, die, shape, path):
         keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE[name])
         if name in SRAM_SPACE:
             keep_out += srams.sized(um(layout, SRAM_SPACE[name]))
+        if name in fill_target.METAL_ORDER:
+            keep_out += fill_target.listed_keep_out(layout, listed, name, ("clock", "slack"),
+                                                    fill_target.LISTED_SPACE, fill_target.LISTED_ABOVE_BELOW)
         cell.shapes(scratch.layer(number, NOFILL)).insert(keep_out.merged())
     cell.shapes(scratch.layer(TOP_METAL2, NOFILL)).insert(kdb.Box(die.enlarged(um(layout, 20.0), um(layout, 20.0))))
     scratch.write(str(path))
@@ -152,6 +156,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--shapes", required=True, help="metal fill rectangles for the timing estimate")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--nets", nargs="+", required=True, help="segments of the nets that fill keeps away from")
     arguments = parser.parse_args()
 
     layout = kdb.Layout()
@@ -162,14 +167,14 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     scratch_front_end(layout, top, die, shape, work / "front_end.gds")
-    scratch_metal(layout, top, die, shape, work / "metal.gds")
+    listed = fill_target.listed_regions(layout, arguments.nets)
+    scratch_metal(layout, top, die, shape, listed, work / "metal.gds")
     kit_fill(work / "front_end.gds", work / "front_end_filled.gds", ["no_metal", "no_topmetal"], work / "front_end.log")
     kit_fill(work / "metal.gds", work / "metal_filled.gds", ["no_activ"], work / "metal.log")
 
     # MERGE
     # The fill shapes go flat into the design's top cell on the fill datatype.
     counts = {}
-    rectangles = open(arguments.shapes, "w")
     for source, names in ((work / "front_end_filled.gds", FRONT_END), (work / "metal_filled.gds", METALS)):
         filled = kdb.Layout()
         filled.read(str(source))
@@ -177,18 +182,47 @@ def main():
         for name, number in names.items():
             index = filled.find_layer(number, FILL)
             region = kdb.Region(filled_top.begin_shapes_rec(index)) if index is not None else kdb.Region()
-            stray = region - shape
-            if not stray.is_empty():
-                sys.exit(f"fill: {stray.count()} {name} fill shapes outside the L")
             top.shapes(layout.layer(number, FILL)).insert(region)
-            counts[name] = (region.count(), region.area() * layout.dbu ** 2)
-            if name in METALS:
-                for polygon in region.each():
-                    box = polygon.bbox()
-                    rectangles.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+            counts[name] = [region.count(), region.area() * layout.dbu ** 2, 0, 0.0]
         index = filled.find_layer(TOP_METAL2, FILL)
         if index is not None and not kdb.Region(filled_top.begin_shapes_rec(index)).is_empty():
             sys.exit("fill: TopMetal2 fill found")
+
+    # FILL TO THE TARGET
+    # Our own rectangles go where the kit's fixed squares left room, up to each tile's
+    # target, with the wider space kept from the listed nets.
+    srams = instance_boxes(top, SRAM_PREFIX)
+    report = []
+    added = {}
+    for name in fill_target.METAL_ORDER:
+        keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE[name])
+        if name in SRAM_SPACE:
+            keep_out += srams.sized(um(layout, SRAM_SPACE[name]))
+        added[name] = fill_target.fill_metal(layout, top, shape, keep_out, METALS[name], listed, name, report)
+    keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE["Activ"]) + instance_boxes(top, CELL_PREFIX)
+    keep_out += srams.sized(um(layout, SRAM_SPACE["Activ"]))
+    added["Activ"] = fill_target.fill_activ(layout, top, shape, keep_out, report)
+    for name, boxes in added.items():
+        number = METALS.get(name, FRONT_END.get(name))
+        for box in boxes:
+            top.shapes(layout.layer(number, FILL)).insert(box)
+        counts[name][2] = len(boxes)
+        counts[name][3] = sum(box.area() for box in boxes) * layout.dbu ** 2
+    for name, first, second, third, short in report:
+        print(f"fill: {name:10s} own shapes {first} at the listed nets' space, {second} closer in "
+              f"{short} windows under the window target, {third} closer for the global target")
+
+    # CHECKS AND TIMING SHAPES
+    rectangles = open(arguments.shapes, "w")
+    for name, number in list(FRONT_END.items()) + list(METALS.items()):
+        region = kdb.Region(top.shapes(layout.layer(number, FILL)))
+        stray = region - shape
+        if not stray.is_empty():
+            sys.exit(f"fill: {stray.count()} {name} fill shapes outside the L")
+        if name in METALS:
+            for polygon in region.each():
+                box = polygon.bbox()
+                rectangles.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
     rectangles.close()
 
     # The L as the place-and-route boundary, which the kit's density rules take as the
@@ -198,10 +232,12 @@ def main():
 
     area = shape.area() * layout.dbu ** 2
     print(f"fill: L of {area:.0f} um2")
-    for name, (count, fill_area) in counts.items():
-        print(f"fill: {name:10s} {count:8d} shapes, {fill_area:10.0f} um2, {100 * fill_area / area:5.1f}% of the L")
-    if any(count == 0 for count, _ in counts.values()):
-        sys.exit("fill: a layer got no fill")
+    print(f"fill: {'layer':10s} {'kit shapes':>10s} {'kit um2':>10s} {'own shapes':>10s} {'own um2':>10s} {'of the L':>8s}")
+    for name, (count, fill_area, own, own_area) in counts.items():
+        print(f"fill: {name:10s} {count:10d} {fill_area:10.0f} {own:10d} {own_area:10.0f} "
+              f"{100 * (fill_area + own_area) / area:7.1f}%")
+    if any(count == 0 for count, _, _, _ in counts.values()):
+        sys.exit("fill: a layer got no fill from the kit")
 
 
 if __name__ == "__main__":

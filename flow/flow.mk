@@ -212,32 +212,48 @@ place-picture: $(FLOW_BUILD)/defs/3_3_place_gp.def
 .DEFAULT_GOAL := $(FLOW_OUTER_GOAL)
 
 # FILL
-# The kit's Activ, GatPoly and metal fill over the L, added to the GDS alone after each
-# revision's last routing change. B0's round starts from A0's database before fill, so
-# the fill of each revision is made from its own final GDS.
-FILL_INPUTS = flow/fill.py flow/check_notch.py flow/config.mk
+# The kit's fill over the L, then our own rectangles up to each tile's target, added to
+# the GDS alone after each revision's last routing change. B0's round starts from A0's
+# database before fill, so the fill of each revision is made from its own final GDS. The
+# flow's own setup timing of the routed database lists the nets that fill keeps away
+# from (flow/fill_nets.tcl), one mode a session.
+FILL_NET_SLACK := 1.5
+FILL_INPUTS = flow/fill.py flow/fill_target.py flow/fill_nets.tcl flow/check_notch.py flow/config.mk \
+    flow/common.tcl flow/extraction.tcl constraints/zap_engine.sdc
 
+# $(1) is the build folder, $(2) the routed database and $(3) the period.
 define fill_gds
 	rm -rf $(1)/fill $(1)/6_filled.gds
 	mkdir -p $(1)/fill
+	for mode in func shift; do \
+	    period=$(3); [ $$mode = shift ] && period=40.0; \
+	    $(REPORT_ENV) ZAP_MODE=$$mode CLK_PERIOD=$$period ODB_FILE=$(2) FILL_NET_SLACK=$(FILL_NET_SLACK) \
+	        FILL_NETS=$(1)/fill/nets_$$mode.txt $(ROUTER_RUN) flow/fill_nets.tcl > $(1)/fill/nets_$$mode.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || { tail -5 $(1)/fill/nets_*.log; exit 1; }; done
+	grep -h "fill_nets:" $(1)/fill/nets_func.log $(1)/fill/nets_shift.log
 	python3 flow/fill.py flow/config.mk $(1)/6_final.gds $(1)/6_filled.gds --shapes $(1)/fill/shapes.txt \
-	    --work $(1)/fill > $(1)/fill/fill.log 2>&1 || { tail -5 $(1)/fill/fill.log; exit 1; }
+	    --work $(1)/fill --nets $(1)/fill/nets_func.txt $(1)/fill/nets_shift.txt > $(1)/fill/fill.log 2>&1 \
+	    || { tail -5 $(1)/fill/fill.log; exit 1; }
 	grep "^fill:" $(1)/fill/fill.log
 endef
 
 $(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/defs/6_final.def FORCE
-	$(call content_stamp,$(FILL_INPUTS) $(FLOW_BUILD)/defs/6_final.def,)
+	$(call content_stamp,$(FILL_INPUTS) $(FLOW_BUILD)/defs/6_final.def,$(FILL_NET_SLACK))
 
 $(FLOW_BUILD)/6_filled.gds: $(FLOW_BUILD)/fill.stamp
-	$(call fill_gds,$(FLOW_BUILD))
+	$(call fill_gds,$(FLOW_BUILD),$(ORFS_RESULTS)/6_final.odb,8.70)
 
 $(B0_BUILD)/fill.stamp: $(B0_BUILD)/6_final.def FORCE
-	$(call content_stamp,$(FILL_INPUTS) $(B0_BUILD)/6_final.def,)
+	$(call content_stamp,$(FILL_INPUTS) $(B0_BUILD)/6_final.def,$(FILL_NET_SLACK))
 
 $(B0_BUILD)/6_filled.gds: $(B0_BUILD)/fill.stamp
-	$(call fill_gds,$(B0_BUILD))
+	$(call fill_gds,$(B0_BUILD),$(B0_RESULTS)/6_final.odb,$(B0_PERIOD))
 
-fill: $(FLOW_BUILD)/6_filled.gds $(B0_BUILD)/6_filled.gds
+# Both revisions side by side, once their routed databases are built.
+fill: $(FLOW_BUILD)/defs/6_final.def $(B0_BUILD)/6_final.def
+	$(MAKE) --no-print-directory -j 2 $(FLOW_BUILD)/6_filled.gds $(B0_BUILD)/6_filled.gds
 
 # TIMING WITH FILL
 # Each revision and mode timed on the flow's extraction at sign-off's corners, without
@@ -252,10 +268,11 @@ define fill_timing
 	    shapes=; [ $$kind = filled ] && shapes=$(1)/fill/shapes.txt; \
 	    $(REPORT_ENV) ZAP_MODE=$$mode CLK_PERIOD=$$period CORNER=$$corner PARASITICS=extraction ODB_FILE=$(2) \
 	        GUIDE_FILE= FILL_SHAPES=$$shapes REPORT=$(3)/$${kind}_$${mode}_$$corner.txt \
-	        $(ROUTER_RUN) flow/report_stage.tcl > $(3)/$${kind}_$${mode}_$$corner.log 2>&1 \
-	        || { tail -5 $(3)/$${kind}_$${mode}_$$corner.log; exit 1; }; \
-	    head -2 $(3)/$${kind}_$${mode}_$$corner.txt; \
-	done
+	        $(ROUTER_RUN) flow/report_stage.tcl > $(3)/$${kind}_$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || { tail -5 $(3)/*.log; exit 1; }; done
+	head -q -n 2 $(3)/*.txt
 	grep "fill_shapes:" $(3)/filled_func_slow.log
 endef
 
