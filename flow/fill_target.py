@@ -47,7 +47,12 @@ def snap_in(layout, box):
 
 
 # The SRAMs' own layouts are left out of the flat shapes. Fill never enters them, and
-# each adds its cell's own share of the layer to the tiles that it covers.
+# each adds its cell's own share of the layer to the tiles that it covers. On Metal4
+# the grid's via pads sit on the macros' supply pins and would count twice, so there
+# the macros' few shapes are taken flat instead.
+FLAT_MACROS = {50}
+
+
 def layer_region(layout, top, number, datatypes):
     region = kdb.Region()
     srams = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(SRAM_PREFIX)]
@@ -55,7 +60,8 @@ def layer_region(layout, top, number, datatypes):
         index = layout.find_layer(number, datatype)
         if index is not None:
             shapes = top.begin_shapes_rec(index)
-            shapes.unselect_cells(srams)
+            if number not in FLAT_MACROS:
+                shapes.unselect_cells(srams)
             region.insert(kdb.Region(shapes))
     region.merge()
     return region
@@ -65,6 +71,8 @@ def sram_raster(layout, top, tiles, number, datatypes):
     store = kdb.DeepShapeStore()
     share = {}
     total = [[0.0] * tiles.columns for _ in range(tiles.rows)]
+    if number in FLAT_MACROS:
+        return total
     for instance in top.each_inst():
         cell = instance.cell
         if not cell.name.startswith(SRAM_PREFIX):
