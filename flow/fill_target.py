@@ -135,7 +135,9 @@ def candidates(layout, free, rules, bounds, shift):
     for x in range(start.left, bounds.right, pitch):
         for y in range(start.bottom, bounds.top, pitch):
             grid.insert(kdb.Box(x, y, x + largest, y + largest))
-    pieces = (free & grid).sized(-(least // 2 - 1)).sized(least // 2 - 1)
+    # The opening drops parts narrower than the least width. Its parts can grow back
+    # into each other, so they are merged again before each gives its rectangles.
+    pieces = (free & grid).sized(-(least // 2 - 1)).sized(least // 2 - 1).merged()
     found = []
     for polygon in pieces.each():
         if polygon.is_box():
