@@ -349,75 +349,82 @@ and must be budgeted at the SoC level.
 Fill and density
 ----------------
 
-Both revisions are handed over filled. After each revision's last routing
-change (A0 after its routed repair, B0 after its ECO round) ``make`` runs the
-kit's own fill script from the installed PDK over the L and adds its shapes
-to the final GDS (``flow/fill.py``). The fill covers Activ, GatPoly, Metal1 to
-Metal5 and TopMetal1, on the kit's filler datatype 22, flat in the block's top
-cell. Nothing is placed in the notch or on TopMetal2. The fill keeps the kit's
+Release 1.1's fill is the signed-off one. Release 1.2's denser fill, described
+here, still breaks the kit's fill-to-fill space rule in places (runs record
+035) and is not signed off. After each revision's last routing
+change (A0 after its routed repair, B0 after its ECO round) ``make`` adds the
+fill to the final GDS (``flow/fill.py``). It runs the kit's own fill script
+from the installed PDK over the L, then places rectangles of its own in what is
+left, up to a density target (``flow/fill_target.py``; specification, section
+Fill and density). The fill covers Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, on the kit's filler datatype 22, flat in the block's top cell.
+Nothing is placed in the notch or on TopMetal2. The fill keeps the kit's
 spacing to the block's own shapes, and the same spacing to the L's edges
 (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Activ and
 GatPoly). Activ and GatPoly fill stay off every cell's outline and 1.1 um off
-every SRAM. Metal1 to Metal4 fill stays 0.42 um off every SRAM, whose layout
-owns those layers. The GDS draws the L on prBoundary (189/0), which the kit's
-density rules take as the block's area.
+every SRAM, and Metal1 to Metal4 fill 0.42 um off every SRAM, whose own layout
+covers those layers. Metal fill keeps 1.5 um from the clock nets and from the
+nets of paths within 1.5 ns of the period, and comes closer to the latter only
+where a window or a layer's figure is short. The GDS draws the L on prBoundary
+(189/0), which the kit's density rules take as the block's area.
 
 The B0 round starts from A0's routed database before fill, so B0 has its own
-fill, made from its own final GDS.
+fill, made from its own final GDS and its own timing.
 
-We measured density with the kit's density rules as sign-off runs them (DRC
-with density on, ``make density``) on each filled GDS (runs record 032).
+The SRAMs' own layouts cover Metal1 to Metal4 at 39.5, 36.2, 39.8 and 47.0%
+over their boxes, which are 28.7% of the L. The logic between them had only
+18.8 to 23.2% of those layers with the kit's fill alone, which is why release
+1.1 fell short, and it is where our own fill goes.
 
-.. list-table:: Density of the filled A0 GDS (``flow/density_table.py``; B0 within 0.1 point)
+.. list-table:: Density of the filled GDSs, release 1.2 (``flow/density_table.py``, runs record 035; A0, with B0 where it differs)
    :header-rows: 1
 
    * - Layer
      - Over the L
-     - Lowest 800 um window
+     - Lowest 800 um window inside the L
      - Kit's minimum
    * - Activ
-     - 34.7%
-     - 32.4%
+     - 35.3%
+     - 33.8%
      - 35%, 25% in a window
    * - GatPoly
      - 24.0%
-     - 21.1%
+     - 20.8%
      - 15%
    * - Metal1
-     - 27.9%
-     - 23.8%
+     - 39.6% (B0 39.3%)
+     - 38.1% (B0 37.5%)
      - 35%, 25% in a window
    * - Metal2
-     - 23.8%
-     - 16.5%
+     - 35.5% (B0 35.4%)
+     - 30.7% (B0 30.6%)
      - 35%, 25% in a window
    * - Metal3
-     - 25.3%
-     - 21.5%
+     - 36.0%
+     - 30.7%
      - 35%, 25% in a window
    * - Metal4
-     - 27.9%
-     - 21.3%
+     - 36.3% (B0 36.0%)
+     - 28.5% (B0 28.2%)
      - 35%, 25% in a window
    * - Metal5
-     - 23.7%
-     - 21.7%
+     - 36.0%
+     - 30.0% (B0 30.7%)
      - 35%, 25% in a window
    * - TopMetal1
      - 32.4%
      - 26.6%
      - 25%, no window rule
 
-GatPoly and TopMetal1 meet the kit's minimums, Activ meets its window minimum
-inside the L, and no layer comes near a maximum. Activ
-misses the global minimum by 0.3 points and Metal1 to Metal5 by 7 to 11
-points, and Metal1 to Metal5 also have windows whose part inside
-the L is under 25% (3, 14, 8, 4 and 16 of the 24 windows). The kit's rules
-also flag the windows that straddle the notch on Activ and the metals, because
-they count the notch's empty area. The SRAMs take 28.7% of the L and keep fill off
-Metal1 to Metal4, rows and SRAMs leave little room for Activ fill, and between
-the via pads the free metal comes in pieces too small for the kit's fill
-squares (runs record 032).
+Every layer that the block owns meets the kit's global minimum over the L, and
+every window's part inside the L meets the window minimum, the lowest by 3.5
+points (Metal4; B0 3.2 points). At any 50 um step of the window grid, where
+the SoC's own grid may fall, the lowest window is 27.2% (Metal4; B0 26.9%).
+B0's fill keeps its space from more nets than A0's, since more of its paths lie
+near its shorter period. No layer comes near a
+maximum. The kit's rules also flag the windows that straddle the notch,
+because they count the notch's empty area, so a run of the kit's density rules
+on the block alone lists them although their part inside the L passes.
 
 The SoC must not add anything inside the L on Activ to TopMetal1: the LEF
 obstructs Metal1 to TopMetal1 over the whole L, and the block's fill already
@@ -427,8 +434,6 @@ stands there. The SoC must add:
   for 25% of it over the whole chip.
 - Fill of its own in the notch, with the demodulator, so that the 800 by
   800 um windows that straddle the notch's edges meet the window rules.
-- Enough density elsewhere on the chip to bring the chip-level figures of the
-  layers that the block leaves under 35% up to the kit's minimum.
 
 The kit's density rules are written for a whole chip, so they are not part of
 the block's sign-off configurations. Their TopMetal2 minimum alone fails every
@@ -436,12 +441,12 @@ block that leaves TopMetal2 to the SoC.
 
 Sign-off's extraction reads the routed DEF, which holds no fill, so the
 signed-off timing leaves the fill out. We bounded the fill's effect by timing
-each revision with its fill as grounded metal (``make fill-timing``, runs
-record 032), which overstates the effect of floating fill, and moved
-sign-off's slack at its 100 worst endpoints of each mode by what the fill
-changed there (``make fill-effect``).
+each revision with its fill as grounded metal (``make fill-timing``), which
+overstates the effect of floating fill, and moved sign-off's slack at every
+endpoint that both timers report by what the fill changed there
+(``make fill-effect``).
 
-.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 033)
+.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 035)
    :header-rows: 1
 
    * - Revision, mode
@@ -451,34 +456,36 @@ changed there (``make fill-effect``).
      - Hold with fill
    * - A0 func, 8.70 ns
      - +0.357
-     - +0.318
+     - +0.266
      - +0.093
-     - +0.095
+     - +0.108
    * - A0 shift, 40 ns
      - +0.536
-     - +0.485
+     - +0.470
      - +0.093
-     - +0.095
+     - +0.108
    * - B0 func, 8.33 ns
      - +0.247
-     - +0.165
+     - +0.125
      - +0.093
-     - +0.095
+     - +0.109
    * - B0 shift, 40 ns
      - +0.597
-     - +0.547
+     - +0.532
      - +0.093
-     - +0.095
+     - +0.109
 
-At single endpoints among the 100 worst the fill took up to 0.169 ns (A0) and
-0.187 ns (B0) of setup, and moved hold by -0.005 to +0.020 ns. No endpoint
-fell below zero, so no spacing of fill to critical or clock nets was needed.
+No endpoint falls below zero. At single endpoints among the 100 worst the fill
+takes up to 0.208 ns (A0) and 0.228 ns (B0) of setup, and up to 0.67 ns at
+endpoints with more slack than the 1.5 ns that the fill's list of nets spares.
 
 The hand-off SPEF and Liberty models are written from the routed database and
-leave the fill out, as sign-off's timing does. With the fill as grounded metal the slow corner's total net
-capacitance is 2.0% higher, and the slack figures above give its effect at the
-block's endpoints. The views therefore read setup up to 0.19 ns better, at an
-endpoint, than the filled block can be, by a bound that overstates floating fill.
+leave the fill out, as sign-off's timing does. With the fill as grounded metal
+the slow corner's total net capacitance is 6.4% higher (3.4% on the clock
+nets), and the slack figures above give its effect at the block's endpoints.
+The views therefore read setup up to 0.23 ns better, at one of the 100 worst
+endpoints, than the filled block can be, by a bound that overstates floating
+fill.
 
 Scan
 ----

@@ -656,6 +656,59 @@ above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).
 
+Fill and density
+----------------
+
+The block owns Activ, GatPoly and Metal1 to TopMetal1 over the L, and its LEF
+obstructs them, so it must meet the kit's density rules there by itself. Those
+rules ask for 35% of each layer over the chip (25% for TopMetal1, 15% for
+GatPoly) and 25% in every 800 um window of Activ and Metal1 to Metal5. The
+SRAMs' own layouts carry about 36 to 47% of Metal1 to Metal4 over their boxes,
+and fill cannot enter them, so the logic between them must make up the rest.
+
+The fill stage runs the kit's fill script first and then places rectangles of
+its own in what is left (``flow/fill_target.py``). They follow the kit's filler
+rules: 1 to 5 um on a side, 0.42 um from other fill and from drawn metal
+(1.1 um from contacts and gate poly, and 1 um from n-well, for Activ), and 1 um
+from TRANS. They are cut from the free area on a 5.42 um grid and again on a
+grid shifted by half a pitch, each cell giving its largest rectangle first.
+The fill aims at a density, not at the most metal:
+
+- Each 50 um tile of the L is filled up to 40% on Metal1 to Metal5 and 37% on
+  Activ, and not beyond. A tile is small against a window (256 tiles), so a
+  window averages many tiles wherever the SoC's own window grid falls.
+- Every window's part inside the L must stay 2 points over the kit's 25%.
+  The margin covers the up to 1.5 points by which the lowest window at any
+  50 um step fell below the lowest on the kit's grid in our trials (runs
+  record 034), since the SoC's own window grid can fall anywhere over the
+  block, and the 0.1 point between our own area count and the kit's. The fill
+  aims higher, at 30% in every window of the kit's grid, to leave room for
+  both.
+- Each layer should reach 36% over the L, 1 point over the kit's global
+  minimum, for the same counting difference and the estimate of the SRAMs'
+  share where our tiles cut a macro.
+
+40% stays well under the kit's maximums (60% over the chip, 75% in a window).
+
+Fill next to a wire adds capacitance, so the fill keeps a wider space from the
+nets that timing cannot spare. The flow times each routed database in both
+modes at the slow corner on its own extraction (``flow/fill_nets.tcl``), which
+correlates with sign-off within 2% of the period, and lists every clock net
+and every net whose worst setup slack is under 1.5 ns. Grounded fill without
+such a list moved single endpoints by up to 0.68 ns (runs record 034), so
+nets with more slack than 1.5 ns can carry it. Fill keeps 1.5 um from a listed
+net on its own layer, against the rules' 0.42 um, and off its footprint grown
+by 1.0 um on the layers above and below. The kit's own pass keeps the same
+space. Fill closes in only where it must:
+
+- in the windows still under 30%, to 0.8 um from a listed data net, and 0.4 um
+  off its footprint above and below;
+- while a layer is still under 36% over the L, to the rules' least space from a
+  listed data net, filling the emptiest tiles first.
+
+Fill never closes in on a clock net. TopMetal1 takes only the kit's fill, which
+already exceeds its minimum, and TopMetal2 and the notch stay empty.
+
 Timing closure
 --------------
 
@@ -693,13 +746,18 @@ The fill is added to the GDS alone, after the last routing change, and
 sign-off's extraction reads the DEF, so the signed-off slack leaves the fill
 out. We time each revision again with its fill in the database as grounded
 metal, which couples more than floating fill does, and move sign-off's slack at
-its 100 worst endpoints of each mode by the change that the fill makes there
-(``flow/fill_effect.py``, run by ``make signoff``). In release 1.1 the fill takes at most 0.039 ns of A0's setup margin
-(+0.357 to +0.318 ns) and 0.082 ns of B0's (+0.247 to +0.165 ns), up to
-0.187 ns at a single endpoint of the 100 worst, and leaves hold where it was
-(+0.093 to +0.095 ns), runs records 032 and 033. The margin of 2% of the period
-that the repairs aim at is meant for the flow's correlation with sign-off, not
-for fill, and B0's setup margin with fill is about the size of that bound.
+every endpoint that both timers report, in each mode, by the change that the
+fill makes there (``flow/fill_effect.py``, run by ``make signoff``). Release
+1.2's fill takes 0.091 ns of A0's setup margin (+0.357 to +0.266 ns) and
+0.122 ns of B0's (+0.247 to +0.125 ns), and up to 0.228 ns at a single
+endpoint of the 100 worst. Hold improves (+0.093 to +0.108 ns), since the
+clock nets keep their space (runs records 034 and 035). Release 1.1's kit fill
+alone took 0.039 and 0.082 ns. The margin of 2% of the period that the repairs
+aim at is meant for the flow's correlation with sign-off, not for fill, and
+B0's setup margin with fill (0.125 ns) is under that bound (0.167 ns). The
+fill's effect is the difference of two timings by the same flow, so the flow's
+own offset from sign-off largely cancels in it, and grounded fill overstates
+the effect of floating fill.
 
 RTL freeze
 ----------

@@ -385,3 +385,21 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - DEFs equal to record 030's
+   * - 034 fill to a density target, timed (five attempts)
+     - filled GDS of A0 and B0, timing with grounded fill, density by our count
+     - +0.266 with grounded fill (sign-off moved)
+     -
+     - +0.125 with grounded fill (B0, sign-off moved)
+     - +0.108 with grounded fill
+     -
+     - no marker in the kit's filler rules (attempt 3)
+     - Metal1 to Metal5 35.5 to 39.6% over the L, lowest window 28.5%
+   * - 035 release run of 1.2 (failed)
+     - sign-off of A0 failed on DRC, B0's run stopped by memory; density of both
+     - +0.357 (+0.266 with grounded fill)
+     - 0
+     - +0.247 (+0.125 with grounded fill, B0)
+     - +0.093
+     -
+     - 2,964 filler width and space markers (A0)
+     - DEFs equal to record 030's
