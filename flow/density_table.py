@@ -3,6 +3,8 @@ import sys
 
 import klayout.db as kdb
 
+from fill_target import FLAT_MACROS, SRAM_PREFIX, macro_share
+
 # Each layer counts its drawing, pin and filler datatypes (Activ its mask as well), as
 # the kit's density rules do, over the L on prBoundary and in 800 um windows on a
 # 400 um step, with one more row and column ending on the die's top and right edges.
@@ -12,13 +14,11 @@ import klayout.db as kdb
 # taken as even over its box, so such windows are an estimate; the kit's rules in
 # make density give the exact figure. On Metal4 the grid's via pads sit on the macros'
 # supply pins, so there the macros' shapes are taken flat and merged with the block's.
-FLAT_MACROS = {"Metal4"}
 LAYERS = {"Activ": (1, (0, 2, 20, 22), 25.0), "GatPoly": (5, (0, 2, 22), None),
           "Metal1": (8, (0, 2, 22), 25.0), "Metal2": (10, (0, 2, 22), 25.0), "Metal3": (30, (0, 2, 22), 25.0),
           "Metal4": (50, (0, 2, 22), 25.0), "Metal5": (67, (0, 2, 22), 25.0), "TopMetal1": (126, (0, 2, 22), None)}
 WINDOW, STEP = 800.0, 400.0
 PIXEL = 50.0
-SRAM_PREFIX = "RM_IHPSG13_1P_"
 
 
 def starts(low, high):
@@ -100,22 +100,17 @@ def main():
             found = layout.find_layer(number, datatype)
             if found is not None:
                 flat = top.begin_shapes_rec(found)
-                if name not in FLAT_MACROS:
+                if number not in FLAT_MACROS:
                     flat.unselect_cells(skipped)
                 shapes.insert(kdb.Region(flat))
         shapes.merge()
         shapes &= outline
         for instance in macros:
             cell = instance.cell
-            if name in FLAT_MACROS:
+            if number in FLAT_MACROS:
                 share[cell.name] = 0.0
             elif cell.name not in share:
-                own = kdb.Region()
-                for datatype in datatypes:
-                    found = layout.find_layer(number, datatype)
-                    if found is not None:
-                        own += kdb.Region(cell.begin_shapes_rec(found), store)
-                share[cell.name] = own.merged().area() / cell.bbox().area()
+                share[cell.name] = macro_share(layout, cell, number, datatypes, store)
 
         def covered(square):
             total = shapes.area(square)

@@ -67,6 +67,16 @@ def layer_region(layout, top, number, datatypes):
     return region
 
 
+# The part of a macro's box that its own layout covers on one layer.
+def macro_share(layout, cell, number, datatypes, store):
+    region = kdb.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            region += kdb.Region(cell.begin_shapes_rec(index), store)
+    return region.merged().area() / cell.bbox().area()
+
+
 def sram_raster(layout, top, tiles, number, datatypes):
     store = kdb.DeepShapeStore()
     share = {}
@@ -78,12 +88,7 @@ def sram_raster(layout, top, tiles, number, datatypes):
         if not cell.name.startswith(SRAM_PREFIX):
             continue
         if cell.name not in share:
-            region = kdb.Region()
-            for datatype in datatypes:
-                index = layout.find_layer(number, datatype)
-                if index is not None:
-                    region += kdb.Region(cell.begin_shapes_rec(index), store)
-            share[cell.name] = region.merged().area() / cell.bbox().area()
+            share[cell.name] = macro_share(layout, cell, number, datatypes, store)
         raster = tiles.raster(kdb.Region(instance.bbox()))
         for row in range(tiles.rows):
             for column in range(tiles.columns):
@@ -136,16 +141,23 @@ def candidates(layout, free, rules, bounds, shift):
         for y in range(start.bottom, bounds.top, pitch):
             grid.insert(kdb.Box(x, y, x + largest, y + largest))
     # The opening drops parts narrower than the least width. Its parts can grow back
-    # into each other, so they are merged again before each gives its rectangles.
+    # into each other, so they are merged again. Where it cuts a short neck, the parts
+    # of one grid cell lie closer than the fill space, so each cell's parts are cut
+    # into rectangles together.
     pieces = (free & grid).sized(-(least // 2 - 1)).sized(least // 2 - 1).merged()
-    found = []
+    by_cell = {}
     for polygon in pieces.each():
-        if polygon.is_box():
-            box = snap_in(layout, polygon.bbox())
+        corner = polygon.bbox().p1
+        by_cell.setdefault(((corner.x - start.left) // pitch, (corner.y - start.bottom) // pitch), []).append(polygon)
+    found = []
+    for key in sorted(by_cell):
+        polygons = by_cell[key]
+        if len(polygons) == 1 and polygons[0].is_box():
+            box = snap_in(layout, polygons[0].bbox())
             if box.width() >= least and box.height() >= least:
                 found.append(box)
         else:
-            found.extend(piece_rectangles(layout, kdb.Region(polygon), least, space))
+            found.extend(piece_rectangles(layout, kdb.Region(polygons), least, space))
     return found
 
 
