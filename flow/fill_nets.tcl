@@ -6,10 +6,8 @@ source $::env(ZAP_FLOW)/common.tcl
 # FILL_NET_SLACK, and every clock net is listed. Each listed net's routed segments go to
 # FILL_NETS as layer and box in microns, with the boxes of their cell pins on Metal1.
 set platform $::env(PLATFORM_DIR)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {512x32 64x64 256x48 256x16} {
-    read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
-}
+set read_macros 1
+source $::env(ZAP_FLOW)/corner_libraries.tcl
 read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
 source $::env(ZAP_FLOW)/extraction.tcl

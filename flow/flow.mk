@@ -219,7 +219,7 @@ place-picture: $(FLOW_BUILD)/defs/3_3_place_gp.def
 # from (flow/fill_nets.tcl), one mode a session.
 FILL_NET_SLACK := 1.5
 FILL_INPUTS = flow/fill.py flow/fill_target.py flow/fill_nets.tcl flow/check_notch.py flow/config.mk \
-    flow/common.tcl flow/extraction.tcl constraints/zap_engine.sdc
+    flow/corner_libraries.tcl flow/common.tcl flow/extraction.tcl constraints/zap_engine.sdc
 
 # $(1) is the build folder, $(2) the routed database and $(3) the period.
 define fill_gds
@@ -227,7 +227,7 @@ define fill_gds
 	mkdir -p $(1)/fill
 	for mode in func shift; do \
 	    period=$(3); [ $$mode = shift ] && period=40.0; \
-	    $(REPORT_ENV) ZAP_MODE=$$mode CLK_PERIOD=$$period ODB_FILE=$(2) FILL_NET_SLACK=$(FILL_NET_SLACK) \
+	    $(REPORT_ENV) ZAP_MODE=$$mode CORNER=slow CLK_PERIOD=$$period ODB_FILE=$(2) FILL_NET_SLACK=$(FILL_NET_SLACK) \
 	        FILL_NETS=$(1)/fill/nets_$$mode.txt $(ROUTER_RUN) flow/fill_nets.tcl > $(1)/fill/nets_$$mode.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
