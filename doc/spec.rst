@@ -672,6 +672,8 @@ rules: 1 to 5 um on a side, 0.42 um from other fill and from drawn metal
 (1.1 um from contacts and gate poly, and 1 um from n-well, for Activ), and 1 um
 from TRANS. They are cut from the free area on a 5.42 um grid and again on a
 grid shifted by half a pitch, each cell giving its largest rectangle first.
+The parts of the free area in one grid cell are cut together, since parts
+that a narrow neck joined can lie closer than the fill space.
 The fill aims at a density, not at the most metal:
 
 - Each 50 um tile of the L is filled up to 40% on Metal1 to Metal5 and 37% on

@@ -403,3 +403,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 2,964 filler width and space markers (A0)
      - DEFs equal to record 030's
+   * - 036 fill space fix, release run at d5a66bd (failed on stale pending rows)
+     - sign-off of A0 and B0 on the fixed fill; DRC clean, pending rows left to remove
+     - +0.357 (+0.266 with grounded fill)
+     - 0
+     - +0.247 (+0.124 with grounded fill, B0)
+     - +0.093
+     -
+     - 0 (A0 and B0)
+     - DEFs equal to record 030's
