@@ -349,9 +349,8 @@ and must be budgeted at the SoC level.
 Fill and density
 ----------------
 
-Release 1.1's fill is the signed-off one. Release 1.2's denser fill, described
-here, still breaks the kit's fill-to-fill space rule in places (runs record
-035) and is not signed off. After each revision's last routing
+Release 1.2's fill, described here, is the signed-off one (runs record 037).
+After each revision's last routing
 change (A0 after its routed repair, B0 after its ECO round) ``make`` adds the
 fill to the final GDS (``flow/fill.py``). It runs the kit's own fill script
 from the installed PDK over the L, then places rectangles of its own in what is
@@ -376,7 +375,7 @@ over their boxes, which are 28.7% of the L. The logic between them had only
 18.8 to 23.2% of those layers with the kit's fill alone, which is why release
 1.1 fell short, and it is where our own fill goes.
 
-.. list-table:: Density of the filled GDSs, release 1.2 (``flow/density_table.py``, runs record 035; A0, with B0 where it differs)
+.. list-table:: Density of the filled GDSs, release 1.2 (``flow/density_table.py``, runs record 037; A0, with B0 where it differs)
    :header-rows: 1
 
    * - Layer
@@ -396,8 +395,8 @@ over their boxes, which are 28.7% of the L. The logic between them had only
      - 38.1% (B0 37.5%)
      - 35%, 25% in a window
    * - Metal2
-     - 35.5% (B0 35.4%)
-     - 30.7% (B0 30.6%)
+     - 35.4%
+     - 30.7% (B0 30.5%)
      - 35%, 25% in a window
    * - Metal3
      - 36.0%
@@ -405,7 +404,7 @@ over their boxes, which are 28.7% of the L. The logic between them had only
      - 35%, 25% in a window
    * - Metal4
      - 36.3% (B0 36.0%)
-     - 28.5% (B0 28.2%)
+     - 28.5% (B0 28.3%)
      - 35%, 25% in a window
    * - Metal5
      - 36.0%
@@ -418,8 +417,8 @@ over their boxes, which are 28.7% of the L. The logic between them had only
 
 Every layer that the block owns meets the kit's global minimum over the L, and
 every window's part inside the L meets the window minimum, the lowest by 3.5
-points (Metal4; B0 3.2 points). At any 50 um step of the window grid, where
-the SoC's own grid may fall, the lowest window is 27.2% (Metal4; B0 26.9%).
+points (Metal4; B0 3.3 points). At any 50 um step of the window grid, where
+the SoC's own grid may fall, the lowest window is 27.2% (Metal4; B0 27.0%).
 B0's fill keeps its space from more nets than A0's, since more of its paths lie
 near its shorter period. No layer comes near a
 maximum. The kit's rules also flag the windows that straddle the notch,
@@ -446,7 +445,7 @@ overstates the effect of floating fill, and moved sign-off's slack at every
 endpoint that both timers report by what the fill changed there
 (``make fill-effect``).
 
-.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 035)
+.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 037)
    :header-rows: 1
 
    * - Revision, mode
@@ -461,17 +460,17 @@ endpoint that both timers report by what the fill changed there
      - +0.108
    * - A0 shift, 40 ns
      - +0.536
-     - +0.470
+     - +0.469
      - +0.093
      - +0.108
    * - B0 func, 8.33 ns
      - +0.247
-     - +0.125
+     - +0.124
      - +0.093
      - +0.109
    * - B0 shift, 40 ns
      - +0.597
-     - +0.532
+     - +0.530
      - +0.093
      - +0.109
 

@@ -751,12 +751,12 @@ metal, which couples more than floating fill does, and move sign-off's slack at
 every endpoint that both timers report, in each mode, by the change that the
 fill makes there (``flow/fill_effect.py``, run by ``make signoff``). Release
 1.2's fill takes 0.091 ns of A0's setup margin (+0.357 to +0.266 ns) and
-0.122 ns of B0's (+0.247 to +0.125 ns), and up to 0.228 ns at a single
+0.123 ns of B0's (+0.247 to +0.124 ns), and up to 0.228 ns at a single
 endpoint of the 100 worst. Hold improves (+0.093 to +0.108 ns), since the
-clock nets keep their space (runs records 034 and 035). Release 1.1's kit fill
+clock nets keep their space (runs records 034 and 037). Release 1.1's kit fill
 alone took 0.039 and 0.082 ns. The margin of 2% of the period that the repairs
 aim at is meant for the flow's correlation with sign-off, not for fill, and
-B0's setup margin with fill (0.125 ns) is under that bound (0.167 ns). The
+B0's setup margin with fill (0.124 ns) is under that bound (0.167 ns). The
 fill's effect is the difference of two timings by the same flow, so the flow's
 own offset from sign-off largely cancels in it, and grounded fill overstates
 the effect of floating fill.

@@ -412,3 +412,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0 (A0 and B0)
      - DEFs equal to record 030's
+   * - 037 release run of 1.2
+     - SIGNOFF PASS for A0 and B0 on the filled GDSs, every project script
+     - +0.357 (+0.266 with grounded fill)
+     - 0
+     - +0.247 (+0.124 with grounded fill, B0)
+     - +0.093
+     -
+     - 0
+     - DEFs equal to record 030's
