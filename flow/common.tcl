@@ -256,7 +256,7 @@ proc clear_channels {} {
         set channel [list $x0 [expr {$y0 - $reach}] $x1 [expr {$y1 + $reach}]]
         set candidates [dict create]
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
                 continue
             }
             set bbox [$inst getBBox]

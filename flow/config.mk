@@ -59,10 +59,20 @@ export POST_PDN_TCL = $(ZAP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(ZAP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZAP_FLOW)/global_place_end.tcl
 export POST_RESIZE_TCL = $(ZAP_FLOW)/resize.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# SPARE CELLS
+# One cluster's cells as master:count, the pitch of the cluster grid, the distance from
+# every logic cell to a whole cluster, and the clearance round each signal pin
+# (specification, section Spare cells).
+export SPARE_CELLS = sg13g2_sdfrbpq_1:1 sg13g2_mux2_1:1 sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_a21oi_1:1 \
+    sg13g2_o21ai_1:1 sg13g2_a22oi_1:1 sg13g2_xor2_1:1 sg13g2_inv_1:1 sg13g2_inv_4:1 sg13g2_buf_2:1 sg13g2_buf_4:1
+export SPARE_PITCH = 170
+export SPARE_REACH = 200
+export SPARE_PIN_CLEARANCE = 30
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the hook, once the

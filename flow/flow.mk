@@ -64,7 +64,8 @@ floorplan: $(FLOW_BUILD)/defs/2_4_floorplan_pdn.def
 
 # PLACEMENT
 PLACE_INPUTS = $(FLOW_BUILD)/defs/2_4_floorplan_pdn.def flow/config.mk constraints/zap_engine.sdc tools/tools.mk \
-    flow/common.tcl flow/fastroute.tcl flow/scan_stitch.tcl flow/report_place.tcl
+    flow/common.tcl flow/fastroute.tcl flow/scan_stitch.tcl flow/spares.tcl flow/global_place_end.tcl \
+    flow/report_place.tcl
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/defs/2_4_floorplan_pdn.def FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_PERIODS))
 

@@ -379,35 +379,3 @@ foreach line $report {
     puts $chain_file $line
 }
 close $chain_file
-
-# LEGAL PLACES
-# The new buffers stand at the middle of their loads, and global placement leaves
-# cells over blockages. Legal places let the floorplan check judge keep-outs.
-detailed_placement
-estimate_parasitics -placement
-write_stage_def 3_3_place_gp
-write_verilog $::env(ZAP_DEFS)/3_3_place_gp.v
-
-# STAGE CHECKS
-# The stage fails on an illegal placement, an unconstrained endpoint, or a supply pin
-# on no net or that the grid does not reach.
-check_placement -verbose
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    error "scan_stitch.tcl: unconstrained endpoints"
-}
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-set unpowered {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend unpowered [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-}
-if {[llength $unpowered]} {
-    error "scan_stitch.tcl: [llength $unpowered] supply pins on no net, such as [lindex $unpowered 0]"
-}
