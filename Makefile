@@ -5,13 +5,14 @@ SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
 SIGNOFF_CORES := 6
 
-.PHONY: check model-test bench xreset function floorplan-check early views views-b0 views-check views-check-b0 correlation fill-effect density clock-insertion eco-probe signoff worst-paths help
+.PHONY: check model-test bench xreset function floorplan-check spare-check early views views-b0 views-check views-check-b0 correlation fill-effect density clock-insertion eco-probe signoff worst-paths help
 
 help:
 	@echo "make check      landing checks: sign-off function groups, model, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every bench run in both simulators"
 	@echo "make xreset     four-state reset check; make scan-flush: shift a pattern through every chain of the placed netlist"
 	@echo "make synth | floorplan | place   flow stages into build/"
+	@echo "make spare-check   spare counts, keep-outs, ties and reach on the routed A0 and B0 DEFs"
 	@echo "make eco        the B0 timing ECO round on the routed A0 database; make eco-probe: B0 with a restructured gate and a moved cell"
 	@echo "make fill       the kit's fill and our own fill to the density target over the L of A0 and B0; make fill-timing: both timed with the fill as grounded metal"
 	@echo "make density    the kit's density rules on both filled GDSs; make equiv-final: the routed netlists against the RTL"
@@ -42,6 +43,13 @@ early: place
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: place
 	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/defs/3_3_place_gp.def
+
+# SPARE CELLS OF THE ROUTED REVISIONS
+# The floorplan check's spare targets on the routed DEFs of A0 and B0, whose repairs and
+# clock tree add cells that the spares must reach too.
+spare-check: $(FLOW_BUILD)/defs/6_final.def $(B0_BUILD)/6_final.def
+	python3 flow/check_floorplan.py --spares-only $(FLOW_BUILD)/defs/6_final.def
+	python3 flow/check_floorplan.py --spares-only $(B0_BUILD)/6_final.def
 
 check: model-test xreset function place equiv early floorplan-check scan-flush
 	@echo "check: every landing step passed"
@@ -171,7 +179,7 @@ eco-probe: $(B0_BUILD)/6_final.def
 # Every stage from the RTL to the filled GDS of A0 and of the B0 ECO, the sign-off
 # command on both side by side, and the project's own checks. It runs outside CI.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: model-test xreset bench final floorplan-check scan-flush eco fill views views-b0 fill-timing equiv-final
+signoff: model-test xreset bench final floorplan-check scan-flush eco spare-check fill views views-b0 fill-timing equiv-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS) > build/signoff_full.log 2>&1 & a0=$$!; \
 	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
 	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; \

@@ -8,12 +8,15 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import numpy
+
 ROOT = Path(__file__).resolve().parent.parent
 SRAM_MASTERS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
                 "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 KEEP_OUT = 20.0
 LANE_DENSITY = 0.65
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 CLOCK_CELLS = ("sg13g2_slgcp", "sg13g2_buf", "sg13g2_inv", "sg13g2_clkbuf", "sg13g2_clkinv")
 
 # INTERFACES
@@ -30,7 +33,7 @@ PORT_SIDES = (
 def settings(path):
     """The exported variables of the flow's make settings."""
     found = {}
-    for line in Path(path).read_text().splitlines():
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
         if match:
             found[match[1]] = match[2].strip()
@@ -316,7 +319,8 @@ class Checker:
                 pins_of[inst][pin] = net
         loads = {net: [(inst, pin) for inst, pin in connections] for net, connections in self.design["nets"].items()}
         components = self.design["components"]
-        flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+        flops = {name for name, component in components.items()
+                 if component["master"].startswith("sg13g2_sdf") and not name.startswith("spare_")}
         plain = [name for name, component in components.items() if re.match(r"sg13g2_df", component["master"])]
         self.expect(not plain, f"every flop is a scan flop ({len(plain)} plain flops left)")
 
@@ -383,9 +387,105 @@ class Checker:
             if members:
                 self.expect(not re.search(r"u_sync.*stage1", members[-1]), f"chain {index} ends on {members[-1]}, no synchronizer's first stage")
         missing = flops - on_chain
-        self.expect(not missing, f"every scan flop is on a chain ({len(missing)} not)")
+        spare_flops = sum(1 for name, component in components.items()
+                          if name.startswith("spare_") and component["master"].startswith("sg13g2_sdf"))
+        self.expect(not missing, f"every scan flop is on a chain ({len(missing)} not; {spare_flops} spare flops stay off the chains)")
         enable = next((net for net, connections in self.design["nets"].items() if ("PIN", "scan_en") in connections), None)
         self.expect(enable is not None and len(loads.get(enable, [])) <= 9, f"scan_en drives a buffer tree ({len(loads.get(enable, [])) - 1} loads at the port)")
+
+    # SPARE CELLS
+    def spares(self):
+        mix = {}
+        for entry in self.config.get("SPARE_CELLS", "").split():
+            master, count = entry.split(":")
+            mix[master] = int(count)
+        reach = float(self.config.get("SPARE_REACH", "0"))
+        clearance = float(self.config.get("SPARE_PIN_CLEARANCE", "0"))
+        self.expect(bool(mix) and reach > 0, f"SPARE_CELLS and SPARE_REACH are set ({len(mix)} types, {reach:g} um)")
+        if not mix:
+            return
+        components = self.design["components"]
+        clusters = defaultdict(lambda: defaultdict(list))
+        ties = 0
+        for name, component in components.items():
+            match = re.match(r"spare_(\d+)_", name)
+            if not match:
+                continue
+            if component["master"] in TIE_CELLS:
+                ties += 1
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            clusters[match[1]][component["master"]].append(((x0 + x1) / 2, (y0 + y1) / 2))
+
+        # Count of each type
+        short = [index for index, members in sorted(clusters.items())
+                 if {master: len(places) for master, places in members.items()} != mix]
+        totals = defaultdict(int)
+        for members in clusters.values():
+            for master, places in members.items():
+                totals[master] += len(places)
+        count = sum(totals.values())
+        print("      " + ", ".join(f"{master.replace('sg13g2_', '')} {totals[master]}" for master in mix))
+        self.expect(bool(clusters) and not short,
+                    f"{len(clusters)} spare clusters of {sum(mix.values())} cells each, {count} spare cells and {ties} ties"
+                    f"{' (clusters short: ' + ', '.join(short[:5]) + ')' if short else ''}")
+
+        # Keep-outs
+        halo = [float(value) for value in self.config.get("MACRO_PLACE_HALO", "0 0").split()]
+        zones = [("the notch", self.notch)]
+        for name in self.macros():
+            x0, y0, x1, y1 = self.box(name)
+            zones.append((f"the halo of {name}", (x0 - halo[0], y0 - halo[1], x1 + halo[0], y1 + halo[1])))
+        for name, shapes in self.design["pins"].items():
+            for shape in shapes:
+                if not shape["special"] and shape["x"] is not None:
+                    x, y = shape["x"] / self.dbu, shape["y"] / self.dbu
+                    zones.append((f"the entry of pin {name}", (x - clearance, y - clearance, x + clearance, y + clearance)))
+        intruders = [(name, zone) for name in components if name.startswith("spare_")
+                     for zone, box in zones if overlap(self.box(name), box) > 0]
+        self.expect(not intruders, f"no spare cell in the notch, a macro's halo or within {clearance:g} um of a signal pin"
+                    f"{' (' + str(len(intruders)) + ', such as ' + ' in '.join(intruders[0]) + ')' if intruders else ''}")
+
+        # Tied inputs and open outputs
+        pins_of = defaultdict(dict)
+        for net, connections in self.design["nets"].items():
+            for inst, pin in connections:
+                pins_of[inst][pin] = net
+        loose = []
+        for name, component in components.items():
+            if not name.startswith("spare_") or component["master"] in TIE_CELLS:
+                continue
+            for pin, direction in self.cells[component["master"]]["pins"].items():
+                net = pins_of[name].get(pin)
+                if direction == "INPUT":
+                    others = [inst for inst, _ in self.design["nets"].get(net, []) if inst != name]
+                    ties_on_net = [inst for inst in others if components.get(inst, {}).get("master") in TIE_CELLS]
+                    if len(ties_on_net) != 1 or not all(inst.startswith("spare_") for inst in others):
+                        loose.append(f"{name}/{pin}")
+                elif direction == "OUTPUT" and net is not None and len(self.design["nets"][net]) > 1:
+                    loose.append(f"{name}/{pin}")
+        self.expect(not loose, f"every spare input on a tie cell and every spare output open"
+                    f"{' (' + str(len(loose)) + ' not, such as ' + loose[0] + ')' if loose else ''}")
+
+        # Reach
+        logic = [name for name, component in components.items()
+                 if component["x"] is not None and component["master"] not in SRAM_MASTERS
+                 and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")) and not name.startswith("spare_")]
+        boxes = numpy.array([self.box(name) for name in logic])
+        xs, ys = (boxes[:, 0] + boxes[:, 2]) / 2, (boxes[:, 1] + boxes[:, 3]) / 2
+        nearest = numpy.full(len(logic), numpy.inf)
+        for members in clusters.values():
+            whole = numpy.zeros(len(logic))
+            for places in members.values():
+                places = numpy.array(places)
+                distance = numpy.min(numpy.abs(xs[:, None] - places[None, :, 0]) + numpy.abs(ys[:, None] - places[None, :, 1]), axis=1)
+                whole = numpy.maximum(whole, distance)
+            nearest = numpy.minimum(nearest, whole)
+        worst = int(numpy.argmax(nearest)) if len(logic) else 0
+        beyond = int(numpy.sum(nearest > reach))
+        self.expect(bool(logic) and beyond == 0,
+                    f"every logic cell within {reach:g} um of a whole spare cluster ({len(logic)} cells, farthest "
+                    f"{nearest[worst]:.1f} um, {logic[worst] if logic else '-'}; {beyond} beyond)")
 
 
 def main():
@@ -393,6 +493,7 @@ def main():
     parser.add_argument("def_file", nargs="?", help="placed DEF")
     parser.add_argument("--def", dest="def_option", help="placed DEF, as the positional argument")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
+    parser.add_argument("--spares-only", action="store_true", help="only the spare cells' targets, as on a routed DEF")
     arguments = parser.parse_args()
     arguments.def_file = arguments.def_file or arguments.def_option
     if not arguments.def_file:
@@ -407,13 +508,15 @@ def main():
         return 1
 
     checker = Checker(read_def(arguments.def_file), read_lef(lefs), settings(arguments.config))
-    checker.utilization()
-    checker.macro_orientation()
-    checker.keep_outs()
-    checker.pin_sides()
-    checker.routing_layers()
-    checker.lane_region()
-    checker.chains()
+    if not arguments.spares_only:
+        checker.utilization()
+        checker.macro_orientation()
+        checker.keep_outs()
+        checker.pin_sides()
+        checker.routing_layers()
+        checker.lane_region()
+        checker.chains()
+    checker.spares()
     print(f"{len(checker.failures)} failed")
     return 1 if checker.failures else 0
 
