@@ -52,16 +52,34 @@ if start_grid != final_grid:
 if start_die != final_die:
     faults.append(f"the die differs: {start_die} -> {final_die}")
 
+# SPARES
+# The spare cells and their ties are no part of A0's logic, so the share leaves them out;
+# the round must leave them as they are.
+def spares(cells):
+    return {name: entry for name, entry in cells.items() if name.startswith("spare_")}
+
+
+start_spares, final_spares = spares(start_cells), spares(final_cells)
+if start_spares != final_spares:
+    changed = sorted(name for name in set(start_spares) | set(final_spares) if start_spares.get(name) != final_spares.get(name))
+    faults.append(f"{len(changed)} spare cells added, removed, resized or moved, such as {changed[0]}")
+for name in start_spares:
+    del start_cells[name]
+for name in final_spares:
+    del final_cells[name]
+
 # CHANGED CELLS
 added = sorted(set(final_cells) - set(start_cells))
 removed = sorted(set(start_cells) - set(final_cells))
 kept = set(start_cells) & set(final_cells)
 resized = sorted(name for name in kept if start_cells[name][0] != final_cells[name][0])
 moved = sorted(name for name in kept if start_cells[name][1] != final_cells[name][1])
-print(f"check_frozen: {len(start_cells)} standard cells in A0, {len(added)} added, "
+print(f"check_frozen: {len(start_cells)} standard cells in A0 and {len(start_spares)} spare cells beside them, {len(added)} added, "
       f"{len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
-print(f"check_frozen: added and resized {len(added) + len(resized)}, "
-      f"{100.0 * (len(added) + len(resized)) / len(start_cells):.2f}% of A0's cells")
+share = (len(added) + len(resized)) / len(start_cells)
+print(f"check_frozen: added and resized {len(added) + len(resized)}, {100.0 * share:.2f}% of A0's cells")
+if share > 0.04:
+    faults.append(f"the round added or resized {100.0 * share:.2f}% of A0's cells, over 4%")
 
 # CHANGED INSTANCES
 # One row an instance: change, name, old and new master, location in um.
@@ -81,4 +99,4 @@ for fault in faults:
     print(f"check_frozen: FAIL {fault}")
 if faults:
     sys.exit(1)
-print("check_frozen: PASS 16 macros in place, grid and die unchanged")
+print(f"check_frozen: PASS 16 macros in place, grid and die unchanged, {len(start_spares)} spare cells unchanged")

@@ -48,11 +48,22 @@ foreach inst $tree_cells {
 }
 puts "eco_b0: [llength $tree_cells] clock tree cells kept"
 
+# SPARES
+# The spare cells stay where A0 put them, for the metal-only change that will use them.
+set spare_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend spare_cells $inst
+    }
+}
+puts "eco_b0: [llength $spare_cells] spare cells locked in place"
+
 # ROUND
 # Fillers come out so that new and larger cells find room, and go back at the end.
 remove_fillers
 source $::env(ECO_REPAIR_TCL)
-foreach inst $tree_cells {
+foreach inst [concat $tree_cells $spare_cells] {
     $inst setPlacementStatus PLACED
 }
 filler_placement $::env(FILL_CELLS)
