@@ -26,6 +26,7 @@ GAP = 12.0
 BIN = 40.0
 DENSITY_STEPS = (0.3, 0.5, 0.7)
 SCALE_BAR = 200.0
+SPARE_MARK = 26.0
 
 # Colours, lowest first
 STYLE = (
@@ -38,6 +39,7 @@ STYLE = (
     ("outline", None, 0x303030),
     ("swatch", None, 0x9a9a9a),
     ("pin", 0xd9480f, None),
+    ("spare", 0xc2188b, 0x6a0d4c),
     ("note", 0x707070, None),
     ("macro_label", 0xffffff, None),
     ("label", 0x1e1e1e, None),
@@ -191,6 +193,20 @@ for row in range(rows):
 for index, region in enumerate(steps):
     add(f"density{index}", region.merged())
 
+# SPARE CLUSTERS
+# A square at the middle of each cluster's cells.
+clusters = {}
+for name, master, x, y, orient in components:
+    cluster = re.match(r"spare_(\d+)_", name)
+    if cluster and master in sizes:
+        width, height = sizes[master]
+        clusters.setdefault(cluster[1], pya.DBox())
+        clusters[cluster[1]] += pya.DBox(x, y, x + width, y + height)
+for box in clusters.values():
+    centre = box.center()
+    add("spare", itype(pya.DBox(centre.x - SPARE_MARK / 2, centre.y - SPARE_MARK / 2,
+                                centre.x + SPARE_MARK / 2, centre.y + SPARE_MARK / 2)))
+
 # PINS
 # A tick for each pin, pointing out of the core from the nearest edge, and one label
 # for each interface group on each edge.
@@ -239,6 +255,12 @@ for index in range(len(bounds) - 1):
     add("swatch", swatch)
     box = text("note", f"{bounds[index]}-{bounds[index + 1]}%", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
     label_boxes.append(box)
+if clusters:
+    x = box.right + 4 * GAP
+    swatch = itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
+                            x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2))
+    add("spare", swatch)
+    label_boxes.append(text("note", f"spare cluster ({len(clusters)})", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre"))
 
 bar_y = die_box.bottom - TICK - GAP - TEXT_HEIGHT / 2
 add("note", itype(pya.DBox(die_box.left, bar_y - 3.0, die_box.left + SCALE_BAR, bar_y + 3.0)))

@@ -38,6 +38,31 @@ if {$corner eq "slow"} {
     write_verilog $out/zap_engine.v
 }
 
+# SPARE MAP
+# One line a spare cell or tie, for the metal-only change that will use them: instance,
+# master, lower-left corner and orientation, cluster.
+if {$corner eq "slow"} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend lines [format "%s\t%s\t%.2f\t%.2f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / $units}] [expr {$y / $units}] [$inst getOrient] $cluster]
+    }
+    if {![llength $lines]} {
+        error "views: no spare cells in the database"
+    }
+    set map [open $out/zap_engine_spares.tsv w]
+    puts $map "instance\tmaster\tx_um\ty_um\torientation\tcluster"
+    puts $map [join [lsort $lines] \n]
+    close $map
+    set count [llength $lines]
+    puts "views: $count spare cells and ties in the spare map"
+}
+
 # FOOTPRINT
 # The abstract blocks the whole bounding box on every layer. The block owns Metal1 to
 # TopMetal1 over the L alone, so its obstructions are redrawn as the L, the notch is
