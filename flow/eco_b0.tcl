@@ -49,12 +49,14 @@ foreach inst $tree_cells {
 puts "eco_b0: [llength $tree_cells] clock tree cells kept"
 
 # SPARES
-# The spare cells stay where A0 put them, for the metal-only change that will use them.
+# The spare cells stay where A0 locked them, for the metal-only change that will use them.
 set spare_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
         lappend spare_cells $inst
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            error "eco_b0: spare [$inst getName] is not locked in the A0 database"
+        }
     }
 }
 puts "eco_b0: [llength $spare_cells] spare cells locked in place"
@@ -63,7 +65,7 @@ puts "eco_b0: [llength $spare_cells] spare cells locked in place"
 # Fillers come out so that new and larger cells find room, and go back at the end.
 remove_fillers
 source $::env(ECO_REPAIR_TCL)
-foreach inst [concat $tree_cells $spare_cells] {
+foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
 filler_placement $::env(FILL_CELLS)

@@ -148,11 +148,11 @@ proc on_rows {x0 y0 x1 y1} {
     return 1
 }
 
-# The footprint is widened by ten sites and a row for this test, since legalizing moves
-# the cells a little.
+# The footprint is widened by twenty sites and a row for this test, since legalizing
+# moves the cells a little.
 proc clear_of_keep_outs {x0 y0 x1 y1} {
-    set x0 [expr {$x0 - 10 * [to_dbu [site_width]]}]
-    set x1 [expr {$x1 + 10 * [to_dbu [site_width]]}]
+    set x0 [expr {$x0 - 20 * [to_dbu [site_width]]}]
+    set x1 [expr {$x1 + 20 * [to_dbu [site_width]]}]
     set y0 [expr {$y0 - [to_dbu [row_height]]}]
     set y1 [expr {$y1 + [to_dbu [row_height]]}]
     foreach box $::keep_outs {
@@ -227,8 +227,8 @@ set grid_count [llength $clusters]
 # REACH
 # Every logic cell must lie within SPARE_REACH of a whole cluster. The centres are held
 # to 25 um less, for the cluster's own size and the moves of legalizing. Where the grid
-# leaves a cell further out, in the far ends of the macro channels, a cluster is added
-# at the free footprint nearest that cell.
+# leaves a cell or a row further out, in the far ends of the macro channels and along
+# the edges, a cluster is added at the free footprint nearest that point.
 set aim [to_dbu [expr {$::env(SPARE_REACH) - 25.0}]]
 proc centre {cluster} {
     lassign $::spare_footprint core_x0 core_y0 width height
@@ -257,17 +257,31 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
 }
+# The tree and the repairs add cells after this stage, so the reach is also held over
+# points every 30 um along every eighth row.
+set samples $logic
+dict for {y spans} $::row_spans {
+    if {($y - $core_y0) / $row_dbu % 8} {
+        continue
+    }
+    foreach span $spans {
+        lassign $span x0 x1
+        for {set x [expr {$x0 + [to_dbu 5.0]}]} {$x < $x1} {incr x [to_dbu 30.0]} {
+            lappend samples [list $x [expr {$y + $row_dbu / 2}] [format "row point %.2f %.2f" [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]]
+        }
+    }
+}
 set far {}
-foreach cell $logic {
+foreach cell $samples {
     lassign $cell x y
     set distance [nearest $x $y $clusters]
     if {$distance > $aim} {
         lappend far [list {*}$cell $distance]
     }
 }
-# Each added cluster serves the cell furthest out and, as far as it can, the cells that
-# lie near it: it takes the free footprint nearest the mean of the far cells within
-# reach of that cell, and within reach of that cell itself.
+# Each added cluster serves the point furthest out and, as far as it can, the points
+# that lie near it: it takes the free footprint nearest the mean of the far points
+# within reach of that point, and within reach of that point itself.
 set fill_offsets [search_offsets $aim]
 set unreached {}
 while {[llength $far]} {
@@ -314,7 +328,7 @@ while {[llength $far]} {
     }]
 }
 if {[llength $unreached]} {
-    puts "spares: [llength $unreached] logic cells have no free footprint within reach, such as [lindex $unreached 0]"
+    puts "spares: [llength $unreached] points have no free footprint within reach, such as [lindex $unreached 0]"
 }
 
 # CELLS AND TIES
