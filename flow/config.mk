@@ -70,7 +70,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # (specification, section Spare cells).
 export SPARE_CELLS = sg13g2_sdfrbpq_1:1 sg13g2_mux2_1:1 sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_a21oi_1:1 \
     sg13g2_o21ai_1:1 sg13g2_a22oi_1:1 sg13g2_xor2_1:1 sg13g2_inv_1:1 sg13g2_inv_4:1 sg13g2_buf_2:1 sg13g2_buf_4:1
-export SPARE_PITCH = 160
+export SPARE_PITCH = 170
 export SPARE_REACH = 200
 export SPARE_PIN_CLEARANCE = 30
 

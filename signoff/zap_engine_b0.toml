@@ -38,11 +38,11 @@ max = 8.33
 
 # The ECO may add or resize at most 4% of A0's standard cells (fill aside), which are
 # B0's placed cells less those the round added, with those it removed, and less the
-# 1,008 spare cells and 420 ties, which are no part of the logic (specification, section
+# 1,020 spare cells and 425 ties, which are no part of the logic (specification, section
 # Spare cells).
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_resized) / (placed_cells - cells_added + cells_removed - 1428)"
+value = "(cells_added + cells_resized) / (placed_cells - cells_added + cells_removed - 1445)"
 max = 0.04
 
 # POWER
