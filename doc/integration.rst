@@ -512,6 +512,32 @@ record 030).
      - ``hclk``
      - 91
 
+Spare cells
+-----------
+
+From release 1.3 both revisions hold spare cells in their base layers, so that
+a later functional fix can be made in the metal and via layers alone: 85
+clusters of twelve cells (a scan flop with reset, MUX2, NAND2, NOR2, AOI21,
+OAI21, AOI22, XOR2, inverters and buffers in two drives), 1,020 cells, with
+425 tie cells. Every logic cell lies within 200 um of a whole cluster. The
+clusters are marked in the layout picture of the README, and the ZAP learning
+engine specification, section Spare cells, gives the set and how a change
+uses it.
+
+Every spare input is tied low through the kit's tie cells, and every output is
+open. A spare flop's reset is held asserted and its clock pin tied, so every
+spare output has a known level at all times, and no spare toggles or loads a
+clock. The spares draw only leakage.
+
+The SoC's flow must keep them. The instances are named ``spare_<cluster>_*``,
+and the gates, ties and tie nets carry dont_touch in the block's database. A
+flow that flattens the block, or reads its netlist view, must not remove them
+as unloaded logic, buffer or resize them, or move them out of their clusters.
+They count in the block's placed cells but not in its synthesized cells.
+``make views`` and ``make views-b0`` write a spare map of each revision
+(``zap_engine_spares.tsv``: instance, master, location in um, orientation,
+cluster), which the metal-only change reads.
+
 Hand-off views
 --------------
 
@@ -553,6 +579,10 @@ against the whole sign-off run of each revision (``make views-check`` and
    * - SDC, one per mode
      - ``zap_engine_func.sdc``, ``zap_engine_shift.sdc``
      - SDC check
+   * - Spare map
+     - ``zap_engine_spares.tsv``
+     - written from the routed database; ``make spare-check`` checks the
+       spares of the routed DEF
 
 The checks are these:
 
@@ -602,9 +632,9 @@ Open items
   north (runs record 024); a trunk of group buffers cut the skew to 0.696 ns
   but failed hold at INV0 (runs record 029). Port skew (0.301 ns against
   0.5 ns) and hold pass with it.
-- Activ (34.7%) and Metal1 to Metal5 (23.7% to 27.9%) stay under the kit's 35%
-  global minimum over the L, and Metal1 to Metal5 under 25% in some windows,
-  with the kit's fill in place (runs record 032).
+- The fill's own aims of 36% over the L and 30% in every window are not all
+  reached, though every layer meets the kit's minimums with the
+  specification's margin (section Fill and density).
 - Sign-off's timing and the hand-off SPEF and models leave the fill out. Its
   effect is bounded in section Fill and density.
 - The workload power behind the IR figures leaves out glitches.

@@ -656,6 +656,152 @@ above TopMetal1.
 
 The pin order is written by the floorplan script (``flow/pin_order.txt``).
 
+Spare cells
+-----------
+
+The block keeps spare cells in its base layers, so that a functional fix after
+the masks are made changes only the metal and via layers. A spare is wired in
+by cutting its inputs off their tie and joining them, and its output, to the
+logic that it changes. The spares must serve a change of a few register bits
+and a few dozen gates anywhere in the logic.
+
+We sized the set from the late changes that this block is likely to take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells it needs
+   * - A register bit with its decode and read-back (a new control bit in
+       ``zap_regs``)
+     - a scan flop with reset, a MUX2 to hold it between writes, a NAND2 and
+       a NOR2 for the word and strobe decode, an AOI22 into the read data,
+       an inverter
+   * - An extra term in an interrupt or enable condition
+     - an AOI21 or an OAI21, a NAND2 or a NOR2, an inverter
+   * - A changed select or inversion on a datapath bit
+     - an XOR2 (inversion under a control bit), a MUX2 (select)
+   * - A net driven further than the logic beside it
+     - a buffer or an inverter of drive 4
+
+Every cell type is taken from the netlist's own cells, and the flop is the
+registers' own scan flop. A cluster holds one of each of the twelve types
+below, which is one register bit with its decode and read-back, or one extra
+term and one changed select, plus the buffers to reach the logic. A change of
+several bits or a few dozen gates takes the clusters round it: every logic
+cell has one whole cluster within 200 um (Manhattan), and at the placement
+stage nine in ten logic cells have four or more cluster centres within 350 um
+(half of them five or more).
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Output after reset, inputs tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 0 (reset held asserted)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 0
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 1
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 0
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 each
+     - 1
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 0
+   * - ``sg13g2_tielo``
+     - one for at most eight inputs (4)
+     - 0
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1, a constant for the change
+
+The count follows from the reach. A staggered grid of pitch p (rows p apart,
+clusters 2p apart in a row, every other row shifted by p) leaves no point more
+than p from a grid point. A cluster spans three rows and about 20 um, and
+legalizing moves its cells a few microns, so the cluster centres are held to
+175 um. A grid point that falls on a macro, a keep-out or the end of a row
+moves to the nearest free footprint within half a pitch. Where a logic cell,
+or a point on a row, is still further than 175 um from every centre, in the
+closed ends of the macro channels and along the die's edges, a cluster is
+added at the free footprint nearest the far points round it. The rows count
+as well as today's cells because the tree and the repairs add cells after the
+spares are placed. Pitches from 160 to 175 um gave 83 to 85 clusters, and
+larger ones more, since they leave more to add. At
+160 um the tree builder later joined registers on both sides of BUF4 in one
+branch, whose wire ran round the macro and left 0.65 ns of port skew, so we
+use 170 um (runs record 038). The placement stage gives 85 clusters, 58 on
+the grid and 27 added: 1,020 spare cells, 2.1% of the 48,867 synthesized
+cells, and 425 ties. The farthest logic cell then lies 189 um from a whole
+cluster.
+
+The spares are not the design's cells. The synthesized count of section Size
+stays 48,867, and the spares and their ties are counted beside it. The B0 ECO
+share of section B0 timing ECO leaves them out of A0's standard cells.
+
+Placement
+~~~~~~~~~
+
+The spare stage runs in the placement step after the scan chains are stitched
+and the design is legalized, so that it finds the logic where it will stay
+(``flow/spares.tcl``). It finds every free footprint by query of the rows, the
+macros, the blockages, the regions and the pins. No spare stands in the notch,
+in a macro's halo, in the correction tables' keep-outs, in a macro's pin band
+(the read registers' region) or within 30 um of a signal pin, whose entry the
+port registers and wires need. A cluster in the lane region joins the lane
+region's group, since the legalizer keeps other cells out of a region, and no
+cluster straddles the region's edge. Spares do stand in the bank, INV and
+wedge channels, because the read registers at the closed end of a bank channel
+are 780 um from its mouth and no other place lies within reach of them. A
+cluster there stands in the channel's interior, which global placement keeps
+clear for the channel's wires but the cells' Metal1 does not obstruct.
+
+The gates and ties, and their tie nets, are kept from the repairs
+(dont_touch). The spare flops are left free, because the tree builder stops on
+a dont-touch flop. Their clock pins hang on a tie, so neither the tree builder
+nor the repairs see them. Once legalized, the spares are locked in place, so
+that the tree and the repairs work round them and none drifts out of its
+cluster or into a pin's entry. The B0 round stops on a spare that is not
+locked, and ``flow/check_frozen.py`` fails the round if it adds, removes,
+resizes or moves one.
+
+The floorplan check holds the placed design, and ``make spare-check`` both
+routed revisions, to the count of each type in every cluster, the keep-outs
+above, a tie on every spare input and an open output, and the 200 um reach
+from every logic cell to the farthest member of the nearest whole cluster.
+
+Using a spare
+~~~~~~~~~~~~~
+
+- A gate is used by cutting its inputs off the cluster's tie-low net and
+  routing them, and its output, to the changed logic. A constant 1 comes from
+  the cluster's tie-high, a 0 from its tie-low nets, up to eight loads on
+  each.
+- A spare flop's clock pin joins a leaf net of the ``clk`` or ``hclk`` tree
+  that has fewer than eight loads (263 of the 817 leaf nets of ``clk`` after
+  the tree of runs record 039), the nearest one that keeps the flop's skew to
+  its neighbours within the port and hold margins. ``RESET_B`` joins the
+  reset net of the same domain, after the reset synchronizer, at its nearest
+  buffer. Both changes must be timed and signed off again like any change.
+- A spare flop stays off the scan chains unless the change joins it to one.
+  Joined, it goes between two chain neighbours of its own clock domain in
+  reach: ``SCD`` from the previous flop's ``Q``, the next flop's ``SCD`` from
+  its ``Q``, and ``SCE`` to the nearest scan enable buffer. Its chain then
+  grows by one flop (from 840 or 841 flops on ``clk``, 91 on ``hclk``), so the
+  shift takes one clock more. Left off, every other flop stays scanned and the
+  new bit alone is not observable in shift mode.
+
 Fill and density
 ----------------
 
@@ -814,8 +960,9 @@ rebuild the A0 database, and ``make eco`` runs one round on it:
 - the final report and the GDS merge of the stock flow run on the result.
 
 A round may size, buffer, restructure or move cells. All rounds together may
-add or resize at most 4% of A0's 61,868 standard cells (fill aside), which is
-2,474 cells. The B0 sign-off configuration holds that share as a goal, the
+add or resize at most 4% of A0's standard cells (fill, spare cells and their
+ties aside). The sign-off goal takes B0's placed cells, less those the round
+added, with those it removed, and less the 1,445 spare cells and ties. The B0 sign-off configuration holds that share as a goal, the
 period as a goal of 8.33 ns, and ports, pins, pin order, outline and clock tree
 as frozen against the A0 DEF. Logic is held by equivalence to the frozen
 netlist rather than by the frozen logic kind, because restructuring is allowed.

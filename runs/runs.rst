@@ -421,3 +421,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - DEFs equal to record 030's
+   * - 038 spare cells, run 2 (pitch 160 um, spares locked)
+     - routed A0 and B0 (flow's timing), partial sign-off: clocks failed
+     - +0.215 (flow)
+     - 0
+     - -0.155 (A0), +0.201 (B0 after its round)
+     - +0.037 (flow)
+     -
+     - 0 (router)
+     - 1,008 spares and 420 ties added
