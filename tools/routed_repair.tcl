@@ -22,3 +22,10 @@ repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $margin \
 repair_routed_timing -rounds 4 -skip_hold -setup_margin $margin \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -extract_args $slow_rules -route_args $::all_args
+
+# Hold is repaired once more after slew and load, aiming at a small margin only, so that
+# few cells go in where the wires are crowded. With the spares, two ends at INV0's
+# bit-mask pins were left at -0.033 ns on the fast wires: the rounds aiming at 2% of
+# the period did not route round the macro's pins (runs record 039).
+repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin 0.03 \
+    -extract_args $fast_rules -route_args $::all_args
