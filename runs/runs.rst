@@ -430,3 +430,12 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0 (router)
      - 1,008 spares and 420 ties added
+   * - 039 release run of 1.3, with spares
+     - SIGNOFF PASS for A0 and B0 on the filled GDSs, every project script
+     - +0.374 (+0.273 with grounded fill)
+     - 0
+     - +0.259 (+0.157 with grounded fill, B0)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A0 cells, spares included)
