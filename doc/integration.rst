@@ -147,7 +147,7 @@ The insertion delay is the arrival of each clock at the block's register clock
 pins (flops and SRAMs), measured from the clock pin. A register's arrival is
 taken midway between its early and late arrival, which is how the port budgets
 count it. The table gives the A0 figures of ``make clock-insertion`` on the
-whole sign-off run of runs record 030, in ns. The B0 run gave the same figures
+whole sign-off run of runs record 039, in ns. The B0 run gave the same figures
 within 1 ps, since B0 keeps A0's clock tree.
 
 .. list-table::
@@ -162,28 +162,28 @@ within 1 ps, since B0 keeps A0's clock tree.
      - ``hclk`` least to largest
      - ``hclk`` skew
    * - slow (1.08 V, 125 C)
-     - 2.281
-     - 1.979 to 2.807
-     - 0.828
-     - 2.070 to 2.348
-     - 0.480
-     - 0.476 to 0.484
-     - 0.008
+     - 2.199
+     - 1.919 to 2.681
+     - 0.762
+     - 1.901 to 2.241
+     - 0.456
+     - 0.452 to 0.460
+     - 0.009
    * - typical (1.20 V, 25 C)
-     - 1.480
-     - 1.256 to 1.841
-     - 0.585
-     - 1.313 to 1.541
-     - 0.306
-     - 0.302 to 0.310
-     - 0.008
+     - 1.419
+     - 1.214 to 1.701
+     - 0.487
+     - 1.202 to 1.451
+     - 0.288
+     - 0.284 to 0.290
+     - 0.006
    * - fast (1.32 V, -40 C)
-     - 1.020
-     - 0.856 to 1.277
-     - 0.421
-     - 0.892 to 1.076
-     - 0.209
-     - 0.205 to 0.212
+     - 0.970
+     - 0.818 to 1.150
+     - 0.332
+     - 0.814 to 0.999
+     - 0.195
+     - 0.191 to 0.197
      - 0.007
 
 ``clk`` reaches 5,882 flops and 16 SRAMs, ``hclk`` 91 flops. The SoC's clock
@@ -336,20 +336,21 @@ and must be budgeted at the SoC level.
      - VSS drop
      - Run
    * - A0, 8.70 ns
-     - 38.7 mW
-     - 0.162% (1.94 mV)
-     - 0.114% (1.37 mV)
-     - whole sign-off run, runs record 030
+     - 38.6 mW
+     - 0.184% (2.21 mV)
+     - 0.100% (1.20 mV)
+     - whole sign-off run, runs record 039
    * - B0, 8.33 ns
-     - 40.4 mW
-     - 0.169% (2.03 mV)
-     - 0.119% (1.43 mV)
-     - B0 whole sign-off run, runs record 030
+     - 40.3 mW
+     - 0.192% (2.31 mV)
+     - 0.104% (1.25 mV)
+     - B0 whole sign-off run, runs record 039
 
 Fill and density
 ----------------
 
-Release 1.2's fill, described here, is the signed-off one (runs record 037).
+Release 1.3's fill, described here, is the signed-off one (runs record 039).
+It is made in the same way as release 1.2's, on the layouts with the spares.
 After each revision's last routing
 change (A0 after its routed repair, B0 after its ECO round) ``make`` adds the
 fill to the final GDS (``flow/fill.py``). It runs the kit's own fill script
@@ -375,7 +376,7 @@ over their boxes, which are 28.7% of the L. The logic between them had only
 18.8 to 23.2% of those layers with the kit's fill alone, which is why release
 1.1 fell short, and it is where our own fill goes.
 
-.. list-table:: Density of the filled GDSs, release 1.2 (``flow/density_table.py``, runs record 037; A0, with B0 where it differs)
+.. list-table:: Density of the filled GDSs, release 1.3 (``flow/density_table.py``, runs record 039; A0, with B0 where it differs)
    :header-rows: 1
 
    * - Layer
@@ -384,31 +385,31 @@ over their boxes, which are 28.7% of the L. The logic between them had only
      - Kit's minimum
    * - Activ
      - 35.3%
-     - 33.8%
+     - 33.9%
      - 35%, 25% in a window
    * - GatPoly
      - 24.0%
-     - 20.8%
+     - 20.7%
      - 15%
    * - Metal1
-     - 39.6% (B0 39.3%)
-     - 38.1% (B0 37.5%)
+     - 39.5% (B0 39.3%)
+     - 38.1% (B0 37.4%)
      - 35%, 25% in a window
    * - Metal2
-     - 35.4%
-     - 30.7% (B0 30.5%)
+     - 35.5% (B0 35.4%)
+     - 31.0% (B0 30.8%)
      - 35%, 25% in a window
    * - Metal3
      - 36.0%
-     - 30.7%
+     - 30.5% (B0 30.6%)
      - 35%, 25% in a window
    * - Metal4
-     - 36.3% (B0 36.0%)
-     - 28.5% (B0 28.3%)
+     - 36.1% (B0 36.0%)
+     - 28.5% (B0 28.9%)
      - 35%, 25% in a window
    * - Metal5
      - 36.0%
-     - 30.0% (B0 30.7%)
+     - 31.0% (B0 30.4%)
      - 35%, 25% in a window
    * - TopMetal1
      - 32.4%
@@ -417,8 +418,8 @@ over their boxes, which are 28.7% of the L. The logic between them had only
 
 Every layer that the block owns meets the kit's global minimum over the L, and
 every window's part inside the L meets the window minimum, the lowest by 3.5
-points (Metal4; B0 3.3 points). At any 50 um step of the window grid, where
-the SoC's own grid may fall, the lowest window is 27.2% (Metal4; B0 27.0%).
+points (Metal4; B0 3.9 points). At any 50 um step of the window grid, where
+the SoC's own grid may fall, the lowest window is 27.4% (Metal4; B0 27.5%).
 B0's fill keeps its space from more nets than A0's, since more of its paths lie
 near its shorter period. No layer comes near a
 maximum. The kit's rules also flag the windows that straddle the notch,
@@ -445,7 +446,7 @@ overstates the effect of floating fill, and moved sign-off's slack at every
 endpoint that both timers report by what the fill changed there
 (``make fill-effect``).
 
-.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 037)
+.. list-table:: Worst sign-off slack in ns, without fill and moved by the grounded fill (runs record 039)
    :header-rows: 1
 
    * - Revision, mode
@@ -454,35 +455,35 @@ endpoint that both timers report by what the fill changed there
      - Hold
      - Hold with fill
    * - A0 func, 8.70 ns
-     - +0.357
-     - +0.266
-     - +0.093
-     - +0.108
+     - +0.386
+     - +0.273
+     - +0.068
+     - +0.075
    * - A0 shift, 40 ns
-     - +0.536
-     - +0.469
-     - +0.093
-     - +0.108
+     - +0.374
+     - +0.331
+     - +0.068
+     - +0.075
    * - B0 func, 8.33 ns
-     - +0.247
-     - +0.124
-     - +0.093
-     - +0.109
+     - +0.259
+     - +0.157
+     - +0.068
+     - +0.074
    * - B0 shift, 40 ns
-     - +0.597
-     - +0.530
-     - +0.093
-     - +0.109
+     - +0.384
+     - +0.340
+     - +0.068
+     - +0.074
 
 No endpoint falls below zero. At single endpoints among the 100 worst the fill
-takes up to 0.208 ns (A0) and 0.228 ns (B0) of setup, and up to 0.67 ns at
+takes up to 0.189 ns (A0) and 0.199 ns (B0) of setup, and up to 0.64 ns at
 endpoints with more slack than the 1.5 ns that the fill's list of nets spares.
 
 The hand-off SPEF and Liberty models are written from the routed database and
 leave the fill out, as sign-off's timing does. With the fill as grounded metal
-the slow corner's total net capacitance is 6.4% higher (3.4% on the clock
-nets), and the slack figures above give its effect at the block's endpoints.
-The views therefore read setup up to 0.23 ns better, at one of the 100 worst
+the slow corner's total net capacitance was 6.4% higher in release 1.2 (3.4%
+on the clock nets, runs record 037), and the slack figures above give its effect at the block's endpoints.
+The views therefore read setup up to 0.20 ns better, at one of the 100 worst
 endpoints, than the filled block can be, by a bound that overstates floating
 fill.
 
@@ -494,7 +495,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 from ``scan_in[n]`` to ``scan_out[n]``. No chain crosses clocks or ends on a
 synchronizer's first stage. The chains are ordered by location, as reported in
 ``build/flow/reports/scan_chains.txt`` (lengths below from the run of runs
-record 030).
+record 039). The spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -626,12 +627,11 @@ Open items
 
 - The SoC's own tools have not read the views. Only the project's footprint,
   ports, pins, slack, SPEF and SDC checks have.
-- ``clk`` has 0.828 ns of skew at the slow corner, and the SoC sees arrivals
-  from 1.979 to 2.807 ns (runs record 030). The lanes' registers lie in two
-  groups each and the ungated tree arrives later in the centre than in the
-  north (runs record 024); a trunk of group buffers cut the skew to 0.696 ns
-  but failed hold at INV0 (runs record 029). Port skew (0.301 ns against
-  0.5 ns) and hold pass with it.
+- ``clk`` has 0.762 ns of skew at the slow corner, and the SoC sees arrivals
+  from 1.919 to 2.681 ns (runs record 039). The tree builder plans its wires
+  straight across the macros, so a branch can straddle a bank and run round
+  it; with the spares on another grid this left 0.65 ns of port skew (runs
+  record 038). Port skew (0.269 ns against 0.5 ns) and hold pass.
 - The fill's own aims of 36% over the L and 30% in every window are not all
   reached, though every layer meets the kit's minimums with the
   specification's margin (section Fill and density).

@@ -993,4 +993,14 @@ database at 8.33 ns and after it on B0.
      - equal to the frozen netlist; ports, pins, pin order, outline and
        clock tree unchanged, macros, grid and die unchanged; SIGNOFF PASS
      - 1.1% of the budget (28 of 2,474 cells)
+   * - 1, release 1.3 with spares (runs record 039)
+     - 22 resized, 54 moved: 22 resized, 0.04% of A0's 61,520 standard cells
+       (spares aside)
+     - after +0.259 / +2.199 / +2.864 (flow before the round: +0.016 at
+       8.33 ns on A0's database, slow corner)
+     - after +0.384
+     - +0.170 / +0.119 / +0.068 after
+     - equal to the frozen netlist; frozen checks and the spares unchanged;
+       SIGNOFF PASS
+     - 0.9% of the budget (22 of 2,460 cells)
 
