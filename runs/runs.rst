@@ -421,6 +421,15 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - DEFs equal to record 030's
+   * - 038 spare cells, run 1 (pitch 170 um, logic cells only, spares free)
+     - routed A0 and B0 (flow's timing); 35 spares drifted into pin entries, B0 hold -0.004
+     - +0.376 (flow)
+     - 0
+     - +0.006 (A0), +0.249 (B0 after its round)
+     - -0.004 (B0, flow)
+     -
+     - 0 (router)
+     - 972 spares and 405 ties added
    * - 038 spare cells, run 2 (pitch 160 um, spares locked)
      - routed A0 and B0 (flow's timing), partial sign-off: clocks failed
      - +0.215 (flow)
@@ -430,6 +439,24 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0 (router)
      - 1,008 spares and 420 ties added
+   * - 038 spare cells, run 3 (pitch 170 um, rows held too, spares locked)
+     - global route; clk skew 0.81 ns, chosen for the release
+     - +0.595 (global route)
+     - 0
+     - +0.225 (global route)
+     - +0.028 (global route)
+     -
+     -
+     - 1,020 spares and 425 ties added
+   * - 039 first release run at 77fe711 (stopped after the flow)
+     - routed A0 and B0; two hold ends at INV0's bit-mask pins
+     - +0.386 (flow)
+     - 0
+     - +0.238 (B0, flow)
+     - -0.033 (flow)
+     -
+     - 0 (router)
+     - same spares as run 3
    * - 039 release run of 1.3, with spares
      - SIGNOFF PASS for A0 and B0 on the filled GDSs, every project script
      - +0.374 (+0.273 with grounded fill)
