@@ -1,5 +1,6 @@
 include flow/flow.mk
 include flow/scan.mk
+include flow/sat.mk
 
 SIGNOFF_CONFIG := signoff/zap_engine.toml
 SIGNOFF_B0_CONFIG := signoff/zap_engine_b0.toml
@@ -18,6 +19,8 @@ help:
 	@echo "make density    the kit's density rules on both filled GDSs; make equiv-final: the routed netlists against the RTL"
 	@echo "make clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70   clock arrival and skew of a sign-off run at each corner"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
+	@echo "make sat-source | sat-bench | sat-function   the saturation interrupt's patched copy, its bench, its function sign-off"
+	@echo "make a1 | b1    the saturation interrupt made on the spares of A0's and B0's routed databases"
 	@echo "make worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70   five worst setup and hold paths of a whole sign-off run"
 
 # MODEL
@@ -51,7 +54,7 @@ spare-check: $(FLOW_BUILD)/defs/6_final.def $(B0_BUILD)/6_final.def
 	python3 flow/check_floorplan.py --spares-only $(FLOW_BUILD)/defs/6_final.def
 	python3 flow/check_floorplan.py --spares-only $(B0_BUILD)/6_final.def
 
-check: model-test xreset function place equiv early floorplan-check scan-flush
+check: model-test xreset function sat-model-test sat-bench sat-design place equiv early floorplan-check scan-flush
 	@echo "check: every landing step passed"
 
 # HAND-OFF VIEWS

@@ -162,3 +162,88 @@ Second review
      - New output ``cor_req_ready``, low while the ``clk`` domain is in
        reset.
      - ``+test=reset_clk``
+
+Review of the saturation interrupt
+----------------------------------
+
+The late change of revisions A1 and B1 (specification, section Saturation
+interrupt) was reviewed in the same way, by two reviewers who had the
+requirements, the plan and the design of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The clamp is seen in ``read_2`` and the word is written one or two
+       cycles later, behind a lookup of the same actuator, so an event taken
+       with the write strobe tested wedge w's word against inc[w+1].
+     - serious
+     - The event is ``read_2``, ``read_act_2`` and the clamp, registered by
+       the store. SATa reads as 1 two cycles after the sum stage, no later
+       than DONEa of the same store.
+     - ``+test=sat`` of the patched copy: both rails for each actuator, full
+       scale without a clamp, lookups during the store
+   * - 13
+     - A spare flop on a gated clock leaf never sets while the lanes are
+       idle, and the scan flush, which opens every gate, hides it.
+     - serious
+     - Only leaves of the ungated ``clk`` tree; the patch script refuses a
+       gated leaf.
+     - The script seen to refuse a gated leaf; ``+test=sat`` on the routed
+       netlists of A1 and B1 in sign-off's gate-level runs, where the store
+       runs with the lanes idle
+   * - 14
+     - The tap sits on B0's critical saturating add, which a metal-only change
+       can't repair.
+     - serious
+     - Each clamp select is tapped on its branch with the most slack, behind a
+       spare buffer or inverter, and a trial is timed on B0 before routing.
+     - The trial on B0 at 8.33 ns (runs record 040); B1's sign-off
+   * - 15
+     - A bench of its own for SAT breaks the limit of twelve runs.
+     - serious
+     - The eleven runs stay and one run, ``+test=sat``, holds every case.
+     - Sign-off's design and bench checks of the patched copy
+   * - 16
+     - A define in the RTL of A0 and B0 would change the files they rebuild
+       from.
+     - serious
+     - The change is a patch in ``eco/`` that make applies to a copy with its
+       own design description.
+     - A0 and B0 rebuilt with routed DEFs equal to release 1.3's (runs
+       record 040)
+   * - 17
+     - An event flop in the netlist patch but not in the RTL fails the
+       register-by-register equivalence.
+     - serious
+     - The patched RTL has exactly the patch's six registers.
+     - Sign-off's equiv and rtl checks of A1 and B1; ``make equiv-final``
+       against the patched RTL
+   * - 18
+     - Taps, reset and scan enable join nets that already drive eight pins.
+     - serious
+     - Drivers with room are chosen by query; the script refuses a full
+       driver.
+     - The script seen to refuse a full driver; sign-off's fan-out, slew and
+       load checks of A1 and B1
+   * - 19
+     - A new clock sink's wire can break the 150 ps clock slew, and new hold
+       paths have no repair but spare buffers.
+     - moderate
+     - The nearest ungated leaf with room; hold of the new flops at the fast
+       corner is timed before sign-off.
+     - Sign-off's clock and hold items of A1 and B1
+   * - 20
+     - Rerouting a whole touched net changes Metal5, which the plan holds.
+     - moderate
+     - New wiring is routed in a scratch design where every other net is
+       fixed, on Metal2 to Metal4, and spliced in. Nets with wiring on Via4
+       or above are neither cut nor joined.
+     - Sign-off's frozen check of A1 and B1 with Via4, Metal5, TopVia1 and
+       TopMetal1 held

@@ -235,7 +235,8 @@ actuator a lie at 0x040 + 0x20 a. Fields not listed read as zero.
      - 0
      - [0] DONE0, [1] DONE1: a store landed; [2] DROP0, [3] DROP1: a frame was
        dropped; [4] MISS0, [5] MISS1: a load found a wedge whose count differs
-       from N
+       from N; [6] SAT0, [7] SAT1: the store clamped a correction word (A1 and
+       B1 only, see Revisions)
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -314,6 +315,67 @@ at the next window. A write to an INV field changes only that field. After
 ``rst_n`` the ``clk`` domain clears ACC, COR and INV, so every table reads as
 zero until it is written.
 
+Saturation interrupt
+--------------------
+
+In revisions A1 and B1 the store reports each clamp. The store adds inc[w]
+to the word of CORa[w] that it has read, in a cycle of its own called the sum
+stage. When the 33-bit sum does not fit in 32 bits, so that its two top bits
+differ, the word is written as 0x7FFFFFFF or 0x80000000 and SATa is set. A sum
+that is exactly 0x7FFFFFFF or 0x80000000 is no clamp and sets nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle, from the sum stage of wedge w
+     - Event
+   * - 0
+     - sum stage: the clamp is taken with its actuator
+   * - 2
+     - IRQ_STATUS SATa reads as 1, and stays 1 until written with 1
+   * - 3
+     - ``irq_level`` follows, if IRQ_ENABLE SATa is set; ``irq`` rises two to
+       three ``hclk`` edges later
+   * - 1 or 2, later behind a lookup of actuator a
+     - CORa[w] is written with the clamped word
+
+DONEa of the same store is set at least three cycles after the sum stage of
+wedge 511, so firmware that sees DONEa also sees SATa of every clamp of that
+store. A write of 1 to SATa in the cycle in which a clamp sets it leaves SATa
+at 1, as for the other bits. A store that clamps no word leaves SATa as it
+was. Firmware that finds SATa set should reduce GAIN or LIMIT of actuator a,
+or check its INV table, since a clamped table no longer learns.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` period
+     - Made by
+     - IRQ_STATUS and IRQ_ENABLE [7:6]
+   * - A0
+     - 8.70 ns
+     - the released netlist
+     - read as 0, writes ignored
+   * - B0
+     - 8.33 ns
+     - timing ECO on the routed A0 database
+     - read as 0, writes ignored
+   * - A1
+     - 8.70 ns
+     - metal-only functional ECO on the routed A0 database
+     - SAT0 and SAT1 as above
+   * - B1
+     - 8.33 ns
+     - the same metal-only ECO on the routed B0 database
+     - SAT0 and SAT1 as above
+
+Every other register, port and timing figure of this document is the same in
+all four revisions.
+
 Update timing
 -------------
 
@@ -354,6 +416,8 @@ Collisions
      - Waits; the queue holds its PES.
    * - Window ends of both actuators in one cycle
      - Actuator 0 is learned first.
+   * - A clamp of actuator a and a write of 1 to SATa in one cycle (A1, B1)
+     - SATa stays set.
    * - New frame while CMPa holds a frame not yet sent completely
      - The new frame is dropped whole, DROPPED and IRQ DROPa are set.
    * - Frames of both actuators ready

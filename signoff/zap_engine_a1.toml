@@ -1,0 +1,57 @@
+include = ["signoff/zap_engine.limits.toml", "signoff/zap_engine.common.toml"]
+design = "build/sat/design.json"
+
+# A1 is the saturation interrupt made in the metal and via layers on the routed A0
+# database, with the copy of the RTL that the change's patch gives.
+[files]
+synth = "build/sat/synth/zap_engine.v"
+def = "build/flow/a1/6_final.def"
+gds = "build/flow/a1/6_filled.gds"
+
+# FROZEN
+# The base layers and the grid's layers are A0's. The spare flops that the change uses
+# become sinks of the clock tree, whose cells, places and other sinks stay as they are.
+[frozen]
+start = "build/flow/defs/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+except = ["spare_75_sdfrbpq_1_0", "spare_77_sdfrbpq_1_0", "spare_22_sdfrbpq_1_0", "spare_32_sdfrbpq_1_0",
+          "spare_15_sdfrbpq_1_0", "spare_04_sdfrbpq_1_0"]
+reason = "A1 is a metal-only change on A0's routed database: the six spare flops of the change join leaves of the clk tree, and nothing else of the base layers, the grid, the ports, pins and outline or the tree may differ"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/zap_engine.sdc"]
+vars = { SIGNOFF_CLK_PERIOD = "8.70", ZAP_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zap_engine.sdc"]
+vars = { SIGNOFF_CLK_PERIOD = "40.0", ZAP_MODE = "shift" }
+
+# TARGETS
+[[goal]]
+figure = "period_ns"
+max = 8.70
+
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# POWER
+[power]
+workload = "test=workload"
