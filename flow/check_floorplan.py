@@ -352,8 +352,13 @@ class Checker:
                         # The chain's own scan input port sits on its first net too.
                         if pin == "SCD" or inst == "PIN" and not pin.startswith("scan_in"):
                             targets.append((inst, pin))
-                        elif pin == "A" and components[inst]["master"].startswith("sg13g2_buf") and "X" in pins_of[inst]:
+                        # Hold repair and the routed repairs put buffers, delay cells and
+                        # inverter pairs into the chains.
+                        elif pin == "A" and components[inst]["master"].startswith(("sg13g2_buf", "sg13g2_dlygate")) \
+                                and "X" in pins_of[inst]:
                             following.append(pins_of[inst]["X"])
+                        elif pin == "A" and components[inst]["master"].startswith("sg13g2_inv") and "Y" in pins_of[inst]:
+                            following.append(pins_of[inst]["Y"])
                 if targets or not following:
                     return targets
                 nets = following
@@ -376,11 +381,14 @@ class Checker:
                 net = pins_of[flop].get("Q")
             found.append(chain)
 
+        self.chain_lines = []
         for index, chain in enumerate(found):
             members = [name for kind, name in chain if kind == "flop"]
             end = chain[-1][1] if chain and chain[-1][0] == "end" else None
             clocks = {clock_of(name) for name in members}
             wanted = "hclk" if index == 7 else "clk"
+            if members:
+                self.chain_lines.append(f"chain {index} {wanted} {len(members):6d} flops  first {members[0]}  last {members[-1]}")
             self.expect(bool(members) and end == f"scan_out[{index}]",
                         f"chain {index}: scan_in[{index}] to {end}, {len(members)} flops")
             self.expect(clocks == {wanted}, f"chain {index} holds {wanted} flops only ({', '.join(sorted(str(clock) for clock in clocks))})")
@@ -394,7 +402,7 @@ class Checker:
         self.expect(enable is not None and len(loads.get(enable, [])) <= 9, f"scan_en drives a buffer tree ({len(loads.get(enable, [])) - 1} loads at the port)")
 
     # SPARE CELLS
-    def spares(self):
+    def spares(self, change=False):
         mix = {}
         for entry in self.config.get("SPARE_CELLS", "").split():
             master, count = entry.split(":")
@@ -451,21 +459,35 @@ class Checker:
         for net, connections in self.design["nets"].items():
             for inst, pin in connections:
                 pins_of[inst][pin] = net
+        # After a metal-only change a spare with a pin off its tie is one that the change
+        # used, and its cluster is no longer whole.
         loose = []
+        used = set()
         for name, component in components.items():
             if not name.startswith("spare_") or component["master"] in TIE_CELLS:
                 continue
+            pins = []
             for pin, direction in self.cells[component["master"]]["pins"].items():
                 net = pins_of[name].get(pin)
                 if direction == "INPUT":
                     others = [inst for inst, _ in self.design["nets"].get(net, []) if inst != name]
                     ties_on_net = [inst for inst in others if components.get(inst, {}).get("master") in TIE_CELLS]
                     if len(ties_on_net) != 1 or not all(inst.startswith("spare_") for inst in others):
-                        loose.append(f"{name}/{pin}")
+                        pins.append(f"{name}/{pin}")
                 elif direction == "OUTPUT" and net is not None and len(self.design["nets"][net]) > 1:
-                    loose.append(f"{name}/{pin}")
-        self.expect(not loose, f"every spare input on a tie cell and every spare output open"
-                    f"{' (' + str(len(loose)) + ' not, such as ' + loose[0] + ')' if loose else ''}")
+                    pins.append(f"{name}/{pin}")
+            if pins and change:
+                used.add(name)
+            loose += pins
+        if change:
+            broken = sorted({re.match(r"spare_(\d+)_", name)[1] for name in used})
+            print(f"      used by the change: {len(used)} cells of clusters {', '.join(broken)}")
+            self.expect(bool(used), f"the change uses spare cells ({len(used)}), and every other spare stays tied")
+            for index in broken:
+                clusters.pop(index)
+        else:
+            self.expect(not loose, f"every spare input on a tie cell and every spare output open"
+                        f"{' (' + str(len(loose)) + ' not, such as ' + loose[0] + ')' if loose else ''}")
 
         # Reach
         logic = [name for name, component in components.items()
@@ -484,7 +506,7 @@ class Checker:
         worst = int(numpy.argmax(nearest)) if len(logic) else 0
         beyond = int(numpy.sum(nearest > reach))
         self.expect(bool(logic) and beyond == 0,
-                    f"every logic cell within {reach:g} um of a whole spare cluster ({len(logic)} cells, farthest "
+                    f"every logic cell within {reach:g} um of a whole spare cluster ({len(clusters)} whole, {len(logic)} cells, farthest "
                     f"{nearest[worst]:.1f} um, {logic[worst] if logic else '-'}; {beyond} beyond)")
 
 
@@ -494,6 +516,9 @@ def main():
     parser.add_argument("--def", dest="def_option", help="placed DEF, as the positional argument")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
     parser.add_argument("--spares-only", action="store_true", help="only the spare cells' targets, as on a routed DEF")
+    parser.add_argument("--routed", action="store_true", help="the chains and the spares only, as on a routed DEF")
+    parser.add_argument("--change", action="store_true", help="a metal-only change has used some spares")
+    parser.add_argument("--chain-report", help="writes the chains as traced, for the scan flush")
     arguments = parser.parse_args()
     arguments.def_file = arguments.def_file or arguments.def_option
     if not arguments.def_file:
@@ -508,7 +533,9 @@ def main():
         return 1
 
     checker = Checker(read_def(arguments.def_file), read_lef(lefs), settings(arguments.config))
-    if not arguments.spares_only:
+    if arguments.routed:
+        checker.chains()
+    elif not arguments.spares_only:
         checker.utilization()
         checker.macro_orientation()
         checker.keep_outs()
@@ -516,7 +543,10 @@ def main():
         checker.routing_layers()
         checker.lane_region()
         checker.chains()
-    checker.spares()
+    checker.spares(arguments.change)
+    if arguments.chain_report and hasattr(checker, "chain_lines"):
+        with open(arguments.chain_report, "w") as report:
+            report.write("\n".join(checker.chain_lines) + "\n")
     print(f"{len(checker.failures)} failed")
     return 1 if checker.failures else 0
 

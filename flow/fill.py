@@ -157,7 +157,12 @@ def main():
     parser.add_argument("--shapes", required=True, help="metal fill rectangles for the timing estimate")
     parser.add_argument("--work", required=True)
     parser.add_argument("--nets", nargs="+", required=True, help="segments of the nets that fill keeps away from")
+    parser.add_argument("--base", help="filled GDS of the base revision, whose fill the unchanged layers keep")
+    parser.add_argument("--changed", default="", help="layers that a metal-only change redraws, comma-separated")
     arguments = parser.parse_args()
+    changed = set(arguments.changed.split(",")) - {""}
+    if arguments.base and not changed <= set(METALS):
+        sys.exit(f"fill: --changed names layers that are no metals: {sorted(changed - set(METALS))}")
 
     layout = kdb.Layout()
     layout.read(arguments.gds)
@@ -166,16 +171,24 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    scratch_front_end(layout, top, die, shape, work / "front_end.gds")
     listed = fill_target.listed_regions(layout, arguments.nets)
     scratch_metal(layout, top, die, shape, listed, work / "metal.gds")
-    kit_fill(work / "front_end.gds", work / "front_end_filled.gds", ["no_metal", "no_topmetal"], work / "front_end.log")
     kit_fill(work / "metal.gds", work / "metal_filled.gds", ["no_activ"], work / "metal.log")
+    sources = [(work / "metal_filled.gds", METALS)]
+    if arguments.base:
+        kept = {name: number for name, number in list(FRONT_END.items()) + list(METALS.items()) if name not in changed}
+        sources = [(work / "metal_filled.gds", {name: METALS[name] for name in sorted(changed)}),
+                   (Path(arguments.base), kept)]
+    else:
+        scratch_front_end(layout, top, die, shape, work / "front_end.gds")
+        kit_fill(work / "front_end.gds", work / "front_end_filled.gds", ["no_metal", "no_topmetal"], work / "front_end.log")
+        sources.insert(0, (work / "front_end_filled.gds", FRONT_END))
 
     # MERGE
-    # The fill shapes go flat into the design's top cell on the fill datatype.
+    # The fill shapes go flat into the design's top cell on the fill datatype. After a
+    # metal-only change the base's fill stays on every layer that the change leaves.
     counts = {}
-    for source, names in ((work / "front_end_filled.gds", FRONT_END), (work / "metal_filled.gds", METALS)):
+    for source, names in sources:
         filled = kdb.Layout()
         filled.read(str(source))
         filled_top = filled.cell(top.name)
@@ -195,13 +208,16 @@ def main():
     report = []
     added = {}
     for name in fill_target.METAL_ORDER:
+        if arguments.base and name not in changed:
+            continue
         keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE[name])
         if name in SRAM_SPACE:
             keep_out += srams.sized(um(layout, SRAM_SPACE[name]))
         added[name] = fill_target.fill_metal(layout, top, shape, keep_out, METALS[name], listed, name, report)
-    keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE["Activ"]) + instance_boxes(top, CELL_PREFIX)
-    keep_out += srams.sized(um(layout, SRAM_SPACE["Activ"]))
-    added["Activ"] = fill_target.fill_activ(layout, top, shape, keep_out, report)
+    if not arguments.base:
+        keep_out = keep_out_ring(layout, die, shape, EDGE_SPACE["Activ"]) + instance_boxes(top, CELL_PREFIX)
+        keep_out += srams.sized(um(layout, SRAM_SPACE["Activ"]))
+        added["Activ"] = fill_target.fill_activ(layout, top, shape, keep_out, report)
     for name, boxes in added.items():
         number = METALS.get(name, FRONT_END.get(name))
         for box in boxes:

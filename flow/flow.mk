@@ -222,7 +222,8 @@ FILL_NET_SLACK := 1.5
 FILL_INPUTS = flow/fill.py flow/fill_target.py flow/fill_nets.tcl flow/check_notch.py flow/config.mk \
     flow/corner_libraries.tcl flow/common.tcl flow/extraction.tcl constraints/zap_engine.sdc
 
-# $(1) is the build folder, $(2) the routed database and $(3) the period.
+# $(1) is the build folder, $(2) the routed database, $(3) the period and $(4) more
+# options of flow/fill.py.
 define fill_gds
 	rm -rf $(1)/fill $(1)/6_filled.gds
 	mkdir -p $(1)/fill
@@ -235,7 +236,7 @@ define fill_gds
 	for job in $$jobs; do wait $$job || { tail -5 $(1)/fill/nets_*.log; exit 1; }; done
 	grep -h "fill_nets:" $(1)/fill/nets_func.log $(1)/fill/nets_shift.log
 	python3 flow/fill.py flow/config.mk $(1)/6_final.gds $(1)/6_filled.gds --shapes $(1)/fill/shapes.txt \
-	    --work $(1)/fill --nets $(1)/fill/nets_func.txt $(1)/fill/nets_shift.txt > $(1)/fill/fill.log 2>&1 \
+	    --work $(1)/fill --nets $(1)/fill/nets_func.txt $(1)/fill/nets_shift.txt $(4) > $(1)/fill/fill.log 2>&1 \
 	    || { tail -5 $(1)/fill/fill.log; exit 1; }
 	grep "^fill:" $(1)/fill/fill.log
 endef
