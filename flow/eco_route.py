@@ -5,20 +5,22 @@ scratch: every net that the change leaves alone becomes a special net, its wires
 vias turned into special wiring, so that the router treats them as fixed shapes and
 moves none of them. New nets and nets that lost a pin keep their connections and lose
 their wiring. Nets that only gained a pin keep their wiring, so that the router adds
-the branch to it.
+the branch to it, and so do the neighbours that may move, which the router keeps
+where it can and moves only where the change needs the room.
 
 splice: the routed nets of the scratch design replace those of the patched DEF, whose
 other nets stay byte for byte as they were.
 
-Nets whose Metal1 or Metal2 wiring crosses a used spare cell also lose their wiring
-and are routed again, since the base's router ran them over the spares' free pins. A
-net with wiring on a held layer is never among them.
+Nets whose Metal1 or Metal2 wiring crosses a used spare cell may move as well, since
+the base's router ran them over the spares' free pins. A net with wiring on a held
+layer is never among them.
 
-Where a route left violations against a fixed net, that net is routed again in the
-next try (RELEASED lists them), unless it has wiring on a held layer.
+Where a route left violations on the change's nets, the fixed nets within a radius of
+them (5 um, growing while no net is left to release) are routed again in the next try
+(RELEASED lists them), unless they have wiring on a held layer.
 
 usage: eco_route.py scratch PATCHED_DEF CHANGES_TSV TECH_LEF CELL_LEF HELD_TSV RELEASED SCRATCH_DEF NETS_TSV
-       eco_route.py release PATCHED_DEF DRC_REPORT NETS_TSV TECH_LEF HELD_TSV RELEASED
+       eco_route.py release PATCHED_DEF DRC_REPORT NETS_TSV TECH_LEF HELD_TSV RELEASED RADIUS_UM
        eco_route.py check DRC_REPORT NETS_TSV
        eco_route.py splice PATCHED_DEF ROUTED_DEF NETS_TSV FINAL_DEF
 """
@@ -163,6 +165,16 @@ def lower_boxes(routing, widths, layers=('Metal1', 'Metal2')):
     return boxes
 
 
+def wire_length(routing, widths):
+    """Length of a net's wires in database units, patches aside."""
+    length = 0
+    for statement in special_wiring(routing, widths):
+        numbers = [int(token) for token in statement.split()[1:] if re.match(r'^-?\d+$', token)]
+        if len(numbers) >= 7 and numbers[3] != 0:
+            length += abs(numbers[1] - numbers[4]) + abs(numbers[2] - numbers[5])
+    return length
+
+
 def scratch(patched_def, changes_tsv, tech_lef, cell_lef, held_tsv, released, scratch_def, nets_tsv):
     widths = layer_widths(tech_lef)
     sizes = cell_sizes(cell_lef)
@@ -202,7 +214,7 @@ def scratch(patched_def, changes_tsv, tech_lef, cell_lef, held_tsv, released, sc
     neighbours = 0
     for name in open(released).read().split():
         if name not in kinds and name not in held:
-            kinds[name] = 'full'
+            kinds[name] = 'moved'
             neighbours += 1
     for name, block in net_blocks(nets_section):
         if name in kinds or name in held:
@@ -212,10 +224,19 @@ def scratch(patched_def, changes_tsv, tech_lef, cell_lef, held_tsv, released, sc
             continue
         for x1, y1, x2, y2 in lower_boxes(routing, widths):
             if any(x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2 for ax1, ay1, ax2, ay2 in areas):
-                kinds[name] = 'full'
+                kinds[name] = 'moved'
                 neighbours += 1
                 break
-    print('eco_route: %d used spares, %d neighbouring nets routed again' % (len(areas), neighbours))
+    print('eco_route: %d used spares, %d neighbouring nets may move' % (len(areas), neighbours))
+
+    # LENGTH BOUNDS
+    # A net laid anew may be at most 1.3 times its old length and 60 um more, and a new
+    # net 1.5 times the half perimeter of its pins and 100 um more, so that the router
+    # does not buy a clean route with a detour of a millimetre (runs record 040).
+    places = {}
+    for match in re.finditer(r'^\s+- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)', head, re.M):
+        places[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+    limits = {}
 
     kept = []
     special = []
@@ -223,8 +244,17 @@ def scratch(patched_def, changes_tsv, tech_lef, cell_lef, held_tsv, released, sc
         kind = kinds.get(name)
         connections, routing = routing_of(block)
         if kind == 'full':
+            if routing:
+                limits[name] = 1.3 * wire_length(routing, widths) + 60000
+            else:
+                points = [places[instance] for instance, _ in re.findall(r'\( (\S+) (\S+) \)', connections)
+                          if instance in places]
+                if len(points) > 1:
+                    span = max(x for x, _ in points) - min(x for x, _ in points) + \
+                        max(y for _, y in points) - min(y for _, y in points)
+                    limits[name] = 1.5 * span + 100000
             kept.append(connections + ' ;')
-        elif kind == 'branch':
+        elif kind in ('branch', 'moved'):
             kept.append(block)
         else:
             statements = special_wiring(routing, widths) if routing else []
@@ -252,10 +282,11 @@ def scratch(patched_def, changes_tsv, tech_lef, cell_lef, held_tsv, released, sc
     with open(nets_tsv, 'w') as output:
         for name in sorted(kinds):
             if name in found:
-                output.write('%s\t%s\n' % (name, kinds[name]))
-    print('eco_route: %d nets routed whole, %d gain a branch, %d held as special nets' % (
+                output.write('%s\t%s\t%.0f\n' % (name, kinds[name], limits.get(name, 0) / 1000))
+    print('eco_route: %d nets routed whole, %d gain a branch, %d may move, %d held as special nets' % (
         sum(1 for name in kinds if kinds[name] == 'full' and name in found),
-        sum(1 for name in kinds if kinds[name] == 'branch'), len(special)))
+        sum(1 for name in kinds if kinds[name] == 'branch'),
+        sum(1 for name in kinds if kinds[name] == 'moved'), len(special)))
 
 
 def route_violations(drc_report, routed):
@@ -271,9 +302,10 @@ def route_violations(drc_report, routed):
     return found
 
 
-def release(patched_def, drc_report, nets_tsv, tech_lef, held_tsv, released):
-    """Adds the fixed nets that meet a routed net in a violation, or pass within 2 um of
-    a violation between routed nets, to the released ones."""
+def release(patched_def, drc_report, nets_tsv, tech_lef, held_tsv, released, radius_um='5'):
+    """Adds the fixed nets that meet a routed net in a violation, or pass within the
+    radius of such a violation, to the released ones."""
+    radius = int(float(radius_um) * 1000)
     routed = set(line.split('\t')[0] for line in open(nets_tsv) if line.strip())
     held = set(line.split('\t')[1] for line in open(held_tsv) if line.startswith('held_wiring\t'))
     names = set(open(released).read().split())
@@ -282,8 +314,7 @@ def release(patched_def, drc_report, nets_tsv, tech_lef, held_tsv, released):
     for kind, nets, box, layer in route_violations(drc_report, routed):
         fixed = set(net for net in nets if net not in routed)
         added |= set(net for net in fixed if net not in held and net not in names)
-        if not fixed:
-            areas.append((box[0] - 2000, box[1] - 2000, box[2] + 2000, box[3] + 2000))
+        areas.append((box[0] - radius, box[1] - radius, box[2] + radius, box[3] + radius))
     if areas:
         widths = layer_widths(tech_lef)
         for name, block in net_blocks(sections(open(patched_def).read())[1]):
@@ -302,7 +333,7 @@ def release(patched_def, drc_report, nets_tsv, tech_lef, held_tsv, released):
 
 
 def splice(patched_def, routed_def, nets_tsv, final_def):
-    kinds = dict(line.split('\t') for line in open(nets_tsv).read().split('\n') if line)
+    kinds = dict(line.split('\t')[:2] for line in open(nets_tsv).read().split('\n') if line)
     routed = dict(net_blocks(sections(open(routed_def).read())[1]))
     text = open(patched_def).read()
     head, nets_section, tail = sections(text)
@@ -330,7 +361,7 @@ if __name__ == '__main__':
     if sys.argv[1] == 'scratch':
         scratch(*sys.argv[2:10])
     elif sys.argv[1] == 'release':
-        release(*sys.argv[2:8])
+        release(*sys.argv[2:9])
     elif sys.argv[1] == 'check':
         left = route_violations(sys.argv[2], set(line.split('\t')[0] for line in open(sys.argv[3]) if line.strip()))
         for kind, nets, box, layer in left[:20]:

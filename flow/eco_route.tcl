@@ -8,8 +8,12 @@ foreach macro {512x32 64x64 256x48 256x16} {
 }
 read_def $::env(SCRATCH_DEF)
 set_routing_layers -signal Metal2-Metal4
+set eco_route_extra {}
+if {$::env(ECO_ROUTE_HOOK) ne ""} {
+    source $::env(ECO_ROUTE_HOOK)
+}
 
 # ROUTES
 global_route -guide_file $::env(ECO_DIR)/scratch.guide
-detailed_route -output_drc $::env(ECO_DIR)/scratch_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
+detailed_route -output_drc $::env(ECO_DIR)/scratch_drc.rpt {*}$::env(ECO_ROUTE_ARGS) {*}$eco_route_extra
 write_def $::env(ECO_DIR)/routed.def

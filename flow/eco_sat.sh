@@ -37,11 +37,23 @@ for try in 1 2 3 4 5 6 7 8 9 10; do
         exit 1
     fi
 
-    # Fixed nets that meet a routed one in a violation are routed with them next time.
-    before=$(wc -l < released.txt)
-    python3 "$flow/eco_route.py" release eco.def scratch_drc.rpt nets.tsv "$lef/sg13g2_tech.lef" taps.tsv released.txt
-    if [ "$(wc -l < released.txt)" = "$before" ]; then
+    # Fixed nets round a violation of the routed ones are routed with them next time,
+    # from further away while none is left nearer.
+    if python3 "$flow/eco_route.py" check scratch_drc.rpt nets.tsv > /dev/null; then
         echo "eco_sat: try $try routed"
+        break
+    fi
+    grown=0
+    for radius in 5 15 40; do
+        before=$(wc -l < released.txt)
+        python3 "$flow/eco_route.py" release eco.def scratch_drc.rpt nets.tsv "$lef/sg13g2_tech.lef" taps.tsv released.txt $radius
+        if [ "$(wc -l < released.txt)" != "$before" ]; then
+            grown=1
+            break
+        fi
+    done
+    if [ $grown = 0 ]; then
+        echo "eco_sat: try $try left violations and no net to release"
         break
     fi
 done

@@ -10,6 +10,10 @@ extract_at_corner $::env(CORNER) $::env(ECO_DIR)/base_$::env(CORNER).spef
 set ::clock_tree_built 1
 read_sdc $::env(ZAP_SDC)
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_TRIAL_REPORT)]} {
+    set trial_stage base
+    source $::env(ZAP_FLOW)/eco_trial.tcl
+}
 set max_fanout 8
 
 # Taps are found by function in the base netlist (flow/eco_taps.py).
@@ -100,6 +104,11 @@ proc pin_xy {iterm} {
 # between two points on either side of a macro goes round its nearer end. The length
 # counts that detour.
 proc distance {a b} {
+    lassign [route_length $a $b] length detour
+    expr {$length + $detour}
+}
+
+proc route_length {a b} {
     lassign $a ax ay
     lassign $b bx by
     set length [expr {abs($ax - $bx) + abs($ay - $by)}]
@@ -115,7 +124,7 @@ proc distance {a b} {
             set detour [expr {max($detour, $around)}]
         }
     }
-    expr {$length + $detour}
+    list $length $detour
 }
 
 # The branch to a net starts from its nearest pin.
@@ -208,8 +217,32 @@ if {[info exists ::env(ECO_UNREACHABLE)] && [file exists $::env(ECO_UNREACHABLE)
     close $file
 }
 
+# A cluster on the far side of a macro from its logic is taken only when no cluster
+# on the near side has the cells, and one in a channel between two macros only when
+# no other has. Every wire north of the register file passes the channel between
+# BUF4's end and INV0, which is full, and nets that the change moved there took
+# detours of over a millimetre (runs record 040).
+proc in_channel {point} {
+    lassign $point x y
+    set west 0
+    set east 0
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y >= $y0 && $y <= $y1} {
+            if {$x1 <= $x && $x - $x1 < [to_dbu 150]} {
+                set west 1
+            }
+            if {$x0 >= $x && $x0 - $x < [to_dbu 150]} {
+                set east 1
+            }
+        }
+    }
+    expr {$west && $east}
+}
+
 proc take_cells {types point function} {
     set best ""
+    set crossing [expr {[string match "repeater*" $function] ? 1 : 0}]
     dict for {prefix cells} $::clusters {
         set free 1
         foreach type $types {
@@ -221,12 +254,15 @@ proc take_cells {types point function} {
         if {!$free} {
             continue
         }
-        set reach [distance [dict get $cells centre] $point]
+        lassign [route_length [dict get $cells centre] $point] length detour
+        set penalty [expr {($detour > 0 || [in_channel [dict get $cells centre]]) && !$crossing ? [to_dbu 100000] : 0}]
+        set reach [expr {$length + $detour + $penalty}]
         if {$best eq "" || $reach < $best_reach} {
             set best $prefix
             set best_reach $reach
         }
     }
+    set best_reach [expr {$best_reach % [to_dbu 100000]}]
     if {$best eq ""} {
         refuse "no cluster has $types free for $function"
     }
@@ -814,6 +850,7 @@ foreach prefix [dict keys $used] {
 close $changes
 
 if {[info exists ::env(ECO_TRIAL_REPORT)]} {
+    set trial_stage patched
     source $::env(ZAP_FLOW)/eco_trial.tcl
 }
 

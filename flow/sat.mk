@@ -70,7 +70,7 @@ define sat_revision
 	mkdir -p $(FLOW_BUILD)/$(1)/reports $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)
 	$(REPORT_ENV) CORNER=slow CLK_PERIOD=$(4) ECO_DIR=$(abspath $(FLOW_BUILD)/$(1)/eco) BASE_ODB=$(2)/6_final.odb \
 	    BASE_DEF=$(abspath $(3)) BASE_NETLIST=$(2)/6_final.v ROUTER_RUN="$(ROUTER_RUN)" \
-	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" bash flow/eco_sat.sh > $(FLOW_BUILD)/$(1)/reports/eco.log 2>&1 \
+	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_ROUTE_HOOK="$(ECO_ROUTE_HOOK)" bash flow/eco_sat.sh > $(FLOW_BUILD)/$(1)/reports/eco.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/reports/eco.log; exit 1; }
 	grep "eco_sat: \(use\|tap\|try\)\|eco_route:" $(FLOW_BUILD)/$(1)/reports/eco.log
 	$(KIT_ENV) DEF_FILE=$(FLOW_BUILD)/$(1)/eco/final.def ODB_FILE=$(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)/6_1_fill.odb \
@@ -180,15 +180,18 @@ fill-timing-sat: fill-sat
 	$(call fill_timing,$(A1_BUILD),$(A1_RESULTS)/6_final.odb,$(A1_BUILD)/fill_timing,8.70)
 	$(call fill_timing,$(B1_BUILD),$(B1_RESULTS)/6_final.odb,$(B1_BUILD)/fill_timing,$(B0_PERIOD))
 
+# Each revision's views add the change list: the spares used and the pins cut and joined.
 views-a1: $(A1_BUILD)/6_filled.gds
 	$(call write_views,build/views_a1,$(A1_BUILD)/6_filled.gds,$(A1_RESULTS)/6_final.odb,8.70)
+	cp $(A1_BUILD)/eco/changes.tsv build/views_a1/zap_engine_changes.tsv
 
 views-b1: $(B1_BUILD)/6_filled.gds
 	$(call write_views,build/views_b1,$(B1_BUILD)/6_filled.gds,$(B1_RESULTS)/6_final.odb,$(B0_PERIOD))
+	cp $(B1_BUILD)/eco/changes.tsv build/views_b1/zap_engine_changes.tsv
 
 # A1 and B1 from the RTL and the patch, with A0 and B0 as their bases, and both whole
 # sign-off runs. A0 and B0 are signed off by make signoff.
-signoff-sat: model-test xreset sat-model-test sat-bench sat-synth sat-trial sat-refusals sat-checks fill-sat \
+signoff-sat: model-test xreset sat-model-test sat-bench sat-synth sat-trial sat-refusals sat-checks sat-gate fill-sat \
         views-a1 views-b1 fill-timing-sat equiv-final-sat
 	signoff run signoff/zap_engine_a1.toml -j 8 --out build/signoff_a1 $(SIGNOFF_FLAGS) > build/signoff_a1.log 2>&1 & a1=$$!; \
 	signoff run signoff/zap_engine_b1.toml -j 8 --out build/signoff_b1 $(SIGNOFF_FLAGS) > build/signoff_b1.log 2>&1 & b1=$$!; \
@@ -229,3 +232,25 @@ sat-trial: $(B0_BUILD)/6_final.def
 	@# The event registers and every entry_sum end must keep positive slack.
 	awk '/event registers|entry_sum ends/ { for (i = 2; i <= NF; i++) if ($$i == "ns" && $$(i - 1) + 0 <= 0) bad = 1 } \
 	    END { exit bad }' $(FLOW_BUILD)/sat_trial/trial.txt
+
+# GATE-LEVEL SAT RUN
+# The bench's SAT run on each routed netlist, with the SAT sets counted while every
+# lane and twiddle clock gate is shut (design review, finding 13).
+.PHONY: sat-gate
+sat-gate: $(A1_BUILD)/6_final.def $(B1_BUILD)/6_final.def $(SAT_SRC)/design.json
+	bash tools/sat_gate.sh $(A1_RESULTS)/6_final.v $(A1_BUILD)/eco/changes.tsv build/sat_gate_a1 8.70
+	bash tools/sat_gate.sh $(B1_RESULTS)/6_final.v $(B1_BUILD)/eco/changes.tsv build/sat_gate_b1 $(B0_PERIOD)
+
+# LAYER DENSITY OF THE REVISIONS
+# The kit's density rules on each filled GDS, as make density runs them on A0 and B0.
+.PHONY: density-sat
+density-sat: $(A1_BUILD)/6_filled.gds $(B1_BUILD)/6_filled.gds
+	signoff run signoff/zap_engine_density.toml --only drc -j 3 --out build/density_a1 \
+	    -D def=$(A1_BUILD)/6_final.def -D gds=$(A1_BUILD)/6_filled.gds > build/density_a1.log 2>&1 & \
+	signoff run signoff/zap_engine_density.toml --only drc -j 3 --out build/density_b1 \
+	    -D def=$(B1_BUILD)/6_final.def -D gds=$(B1_BUILD)/6_filled.gds > build/density_b1.log 2>&1 & \
+	wait
+	cat build/density_a1.log build/density_b1.log
+	@# The TopMetal2 minimum fails by design, so only a run that ends without a verdict fails here.
+	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_a1.log
+	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_b1.log

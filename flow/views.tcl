@@ -40,7 +40,8 @@ if {$corner eq "slow"} {
 
 # SPARE MAP
 # One line a spare cell or tie, for the metal-only change that will use them: instance,
-# master, lower-left corner and orientation, cluster.
+# master, lower-left corner and orientation, cluster, and whether a change has used it
+# (a pin off its tie, or its output wired).
 if {$corner eq "slow"} {
     set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set lines {}
@@ -49,14 +50,25 @@ if {$corner eq "slow"} {
             continue
         }
         lassign [$inst getLocation] x y
-        lappend lines [format "%s\t%s\t%.2f\t%.2f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
-            [expr {$x / $units}] [expr {$y / $units}] [$inst getOrient] $cluster]
+        set state free
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {![string match spare_*_tie_* [$net getName]]
+                && ([$iterm isInputSignal] || [llength [$net getITerms]] > 1)} {
+                set state used
+            }
+        }
+        lappend lines [format "%s\t%s\t%.2f\t%.2f\t%s\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / $units}] [expr {$y / $units}] [$inst getOrient] $cluster $state]
     }
     if {![llength $lines]} {
         error "views: no spare cells in the database"
     }
     set map [open $out/zap_engine_spares.tsv w]
-    puts $map "instance\tmaster\tx_um\ty_um\torientation\tcluster"
+    puts $map "instance\tmaster\tx_um\ty_um\torientation\tcluster\tstate"
     puts $map [join [lsort $lines] \n]
     close $map
     set count [llength $lines]
