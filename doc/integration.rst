@@ -537,7 +537,36 @@ as unloaded logic, buffer or resize them, or move them out of their clusters.
 They count in the block's placed cells but not in its synthesized cells.
 ``make views`` and ``make views-b0`` write a spare map of each revision
 (``zap_engine_spares.tsv``: instance, master, location in um, orientation,
-cluster), which the metal-only change reads.
+cluster, and whether a change has used it), which the metal-only change reads.
+
+Revisions A1 and B1
+-------------------
+
+A1 and B1 add the saturation interrupt, SAT0 and SAT1 in IRQ_STATUS and
+IRQ_ENABLE (interface specification, sections Saturation interrupt and
+Revisions), made on the spares of A0 and B0 in the metal and via layers alone.
+For the SoC they change:
+
+- the masks Metal1 to Metal4 and Via1 to Via3, seven in all. Every base layer
+  (wells, implants, Activ, GatPoly, Cont and their fill) and Via4, Metal5,
+  TopVia1 and TopMetal1 with their fill are those of A0 for A1 and of B0 for
+  B1;
+- none of the ports, pins, the outline, the grid or the timing budgets at the
+  ports. The LEF abstract changes only in its Metal1 to Metal4 obstructions;
+- the netlist view and the SPEF, Liberty models and SDC of each revision,
+  which ``make views-a1`` and ``make views-b1`` write under
+  ``build/views_a1`` and ``build/views_b1``, with the spare map marking the
+  used spares and the change list (``zap_engine_changes.tsv``: the spares
+  used and every pin cut and joined).
+
+Firmware enables SAT0 and SAT1 in IRQ_ENABLE where it wants the interrupt. A
+set SATa means that a store clamped at least one correction word of actuator
+a, so the learning gain (GAIN), the clamp limit (LIMIT) or the INV table of
+that actuator is wrong for the drive. Firmware reduces the gain or the limit,
+writes 1 to SATa to clear it, and may read COR to find the clamped words
+(0x7FFFFFFF or 0x80000000). A status read that shows DONEa also shows SATa of
+every clamp of that store. On A0 and B0 the two bits read as zero, so the
+same firmware can read them on every revision.
 
 Hand-off views
 --------------

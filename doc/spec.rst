@@ -1004,3 +1004,129 @@ database at 8.33 ns and after it on B0.
        SIGNOFF PASS
      - 0.9% of the budget (22 of 2,460 cells)
 
+
+Saturation interrupt (A1 and B1)
+--------------------------------
+
+Revisions A1 and B1 add SAT0 and SAT1 to IRQ_STATUS and IRQ_ENABLE (interface
+specification, section Saturation interrupt). A0 and B0 are in production, so
+the change is made in the metal and via layers alone, on the spare cells of
+release 1.3. A1 is made on A0's routed database at 8.70 ns and B1 on B0's at
+8.33 ns, by one script and from one changed RTL.
+
+RTL, bench and model
+~~~~~~~~~~~~~~~~~~~~
+
+The change to the RTL, the bench and the model is the patch
+``eco/sat_interrupt.patch``. ``make sat-source`` applies it to a copy of
+``rtl/``, ``tb/``, ``model/``, ``tests/`` and the design description in
+``build/sat``, whose design description names the copy's files, so A0 and B0
+rebuild from files that the patch never touches. The patched RTL holds exactly
+the registers of the netlist patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``u_correction.sat_event[a]``
+     - ``read_2`` and ``read_act_2 == a`` and the clamp (the 33-bit sum's
+       two top bits differ)
+   * - ``u_regs.irq_status[6 + a]`` (SATa)
+     - ``sat_event[a]`` or (SATa and not a write of 1 to it)
+   * - ``u_regs.irq_enable[6 + a]``
+     - bit 6 + a of a write to IRQ_ENABLE, else held
+
+``irq_level`` becomes the OR over all eight bits of status and enable. The
+copy's bench keeps the eleven runs and adds ``+test=sat``. A SAT set and a
+write of 1 to it in one cycle cannot be told apart at the ports from a write a
+cycle later, so the patched RTL asserts that a set wins.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+Synthesis and repair renamed and restructured the nets that the change taps.
+``flow/eco_taps.py`` finds them by their logic function: every net of the
+base netlist is evaluated on 4,096 random patterns of the register outputs,
+bit-parallel from the cells' Liberty functions, and compared with the function
+that each tap must carry, in both polarities. There is no single clamp net in
+the netlist: the saturating add selects with two nets, a positive overflow and
+a negative overflow, each with its own buffer tree. The patch script
+(``flow/eco_sat.tcl``) then makes the change on the base database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Taps and cuts
+   * - Clamp, isolated
+     - a BUF2 or an INV1 on each overflow branch
+     - the branch with room for one more load and the most setup slack
+   * - Event of actuator 0 and 1, by the store
+     - OAI21 (not (``read_2`` and clamp)), NOR2 and MUX2 with
+       ``read_act_2``, two flops
+     - ``read_2``, ``read_act_2``
+   * - Repeaters, store to register file
+     - one BUF4 for each event net
+     - none
+   * - Status clear, low
+     - NAND2
+     - the write to the register block, the IRQ_STATUS address
+   * - SAT0, SAT1
+     - OAI21 (not (status and not clear)), MUX2 with the cluster's tie-high
+       to set, flop
+     - write data bit 6 or 7, inverted
+   * - IRQ_ENABLE bits 6 and 7
+     - MUX2, flop
+     - the IRQ_ENABLE write decode, write data bit 6 or 7
+   * - Read data bits 6 and 7, ``irq_level``
+     - AOI22 of the new term, INV1 of the old D input, NAND2
+     - the flop's D net is cut, and the qualified IRQ_STATUS and IRQ_ENABLE
+       read decodes are tapped
+
+A function takes its cells from the nearest cluster that still holds all of
+them. Distances count the detour round a macro, because the new wires stay
+below Metal5 and the SRAMs block Metal1 to Metal4, and a cluster on the far
+side of a macro is taken only when none on the near side has the cells. Each
+new flop joins:
+
+- the nearest leaf of the ungated ``clk`` tree with fewer than eight sinks,
+  none below a ``zap_clock_gate``, whose enable would stop the flop while the
+  lanes are idle (design review, finding 13);
+- the nearest net of the ``clk`` domain's synchronized reset tree with fewer
+  than eight loads;
+- the nearest net of the scan-enable tree with fewer than eight loads;
+- a ``clk`` chain, ahead of the nearest flop whose scan input another flop
+  drives directly, so that scan still runs through every flop.
+
+The script refuses a gated leaf and a net that already drives eight pins,
+and a net with wiring on Via4 or above is never cut or joined, because the
+router would lay such a net anew once the change's layers end at Metal4.
+Where the status clear's only net has such wiring, the spares rebuild it from
+its two parts. The script prints every pin that it cut and joined and writes
+the change list (``changes.tsv``), which the hand-off views carry.
+
+Before routing, ``make sat-trial`` times the patch on B0's routed database at
+8.33 ns, with the flow's extraction of the base and estimates for every
+changed net. The event registers and every ``entry_sum`` end must keep
+positive slack, or the fallback of the plan (the sum's top bits registered by
+spare flops) would follow.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The router moves neighbours to make way and lays a touched net anew, which
+would change Metal5. The change's nets are therefore routed in a scratch
+design (``flow/eco_route.py``): every other net becomes a special net, its
+wires turned into fixed special wiring, and only the change's nets are left
+to route, on Metal2 to Metal4. A new net, or one that lost a pin, is routed
+whole, each within a length bound. A net that only gained a pin keeps its
+wiring and gains a branch. Nets whose Metal1 or Metal2 wiring crossed a used
+spare's pins, and nets next to a violation of an earlier try, are routed again
+as well, never one with wiring on a held layer. A spare whose pin the router
+cannot reach under held wiring is passed over and the patch made again. The
+routed nets are then spliced into the patched DEF, whose other nets stay as
+they were. The change thus costs seven masks, Metal1 to Metal4 and Via1 to
+Via3. Metal1 to Metal4 get their fill anew, and every other layer keeps the
+base revision's fill.
