@@ -771,28 +771,45 @@ foreach actuator {0 1} {
 }
 
 # REPEATERS
-# An event crosses the die from the store to the register file, about 1.4 mm, so a
-# spare buffer from the cluster nearest the middle drives the far load.
-proc repeat_far {net name} {
-    set driver [driver_of $net]
-    set start [pin_xy $driver]
+# An event crosses the die from the store to the register file, about 1.4 mm. The
+# channel between BUF4's end and INV0 is full (runs record 040), so each event goes
+# round INV0's east end and through the gap between INV0 and INV1, by spare buffers
+# from the clusters nearest the north-east corner of INV0 and the middle of that gap.
+proc macro_box {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        refuse "no macro $name"
+    }
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+lassign [macro_box u_sequencer.u_inv0.u_macro] inv0_x0 inv0_y0 inv0_x1 inv0_y1
+lassign [macro_box u_sequencer.u_inv1.u_macro] inv1_x0 inv1_y0 inv1_x1 inv1_y1
+set waypoints [list [list $inv0_x1 [expr {$inv0_y1 + [to_dbu 20]}]] \
+    [list [expr {($inv0_x0 + $inv0_x1) / 2}] [expr {($inv1_y1 + $inv0_y0) / 2}]]]
+
+proc route_via {net name} {
+    set far [lindex [loads_of $net] end]
     foreach iterm [loads_of $net] {
-        set end [pin_xy $iterm]
-        if {[distance $start $end] < [to_dbu 700]} {
-            continue
+        if {[distance [pin_xy [driver_of $net]] [pin_xy $iterm]] > [distance [pin_xy [driver_of $net]] [pin_xy $far]]} {
+            set far $iterm
         }
-        set middle [centroid [list $start $end]]
-        set cells [take_cells {buf_4} $middle "repeater of $name"]
-        set far [cut_pin $iterm ${name}_far]
-        $far setDoNotTouch 0
-        join_pin [pin_of $cells buf_4 A] $net "$name, near end"
-        [pin_of $cells buf_4 X] connect $far
-        record join [[dict get $cells buf_4] getName] X [$far getName] "$name, far end"
+    }
+    set source $net
+    foreach point $::waypoints step {1 2} {
+        set cells [take_cells {buf_4} $point "repeater $step of $name"]
+        set next [cut_pin $far ${name}_leg$step]
+        $next setDoNotTouch 0
+        join_pin [pin_of $cells buf_4 A] $source "$name, leg [expr {$step - 1}]"
+        [pin_of $cells buf_4 X] connect $next
+        record join [[dict get $cells buf_4] getName] X [$next getName] "$name, leg $step"
+        set source $next
     }
 }
 
 foreach net $events actuator {0 1} {
-    repeat_far $net event_$actuator
+    route_via $net event_$actuator
 }
 
 # CUT AND OR

@@ -15,8 +15,8 @@ gds = "build/flow/b1/6_filled.gds"
 start = "build/flow/b0/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_75_sdfrbpq_1_0", "spare_77_sdfrbpq_1_0", "spare_22_sdfrbpq_1_0", "spare_32_sdfrbpq_1_0",
-          "spare_15_sdfrbpq_1_0", "spare_04_sdfrbpq_1_0"]
+except = ["spare_75_sdfrbpq_1_0", "spare_77_sdfrbpq_1_0", "spare_22_sdfrbpq_1_0", "spare_15_sdfrbpq_1_0",
+          "spare_04_sdfrbpq_1_0", "spare_14_sdfrbpq_1_0"]
 reason = "B1 is a metal-only change on B0's routed database: the six spare flops of the change join leaves of the clk tree, and nothing else of the base layers, the grid, the ports, pins and outline or the tree may differ"
 
 # MODES
