@@ -1068,8 +1068,11 @@ a negative overflow, each with its own buffer tree. The patch script
        ``read_act_2``, two flops
      - ``read_2``, ``read_act_2``
    * - Repeaters, store to register file
-     - one BUF4 for each event net
-     - none
+     - two BUF4 for each event net, from the clusters nearest the north-east
+       corner of INV0 and the middle of the gap between INV0 and INV1
+     - none; the event goes round INV0's east end, because the channel
+       between BUF4's end and INV0, which every other way from the store to
+       the register file takes, is full
    * - Status clear, low
      - NAND2
      - the write to the register block, the IRQ_STATUS address

@@ -505,9 +505,16 @@ class Checker:
             nearest = numpy.minimum(nearest, whole)
         worst = int(numpy.argmax(nearest)) if len(logic) else 0
         beyond = int(numpy.sum(nearest > reach))
-        self.expect(bool(logic) and beyond == 0,
-                    f"every logic cell within {reach:g} um of a whole spare cluster ({len(clusters)} whole, {len(logic)} cells, farthest "
-                    f"{nearest[worst]:.1f} um, {logic[worst] if logic else '-'}; {beyond} beyond)")
+        words = (f"{len(clusters)} whole clusters, {len(logic)} cells, farthest {nearest[worst]:.1f} um, "
+                 f"{logic[worst] if logic else '-'}; {beyond} beyond {reach:g} um")
+        if change:
+            # The clusters that a change used are no longer whole, so the reach is
+            # reported for the next change rather than held.
+            print(f"INFO  reach of the whole spare clusters left: {words}")
+            self.expect(bool(logic) and bool(clusters), "whole spare clusters are left for a further change")
+        else:
+            self.expect(bool(logic) and beyond == 0,
+                        f"every logic cell within {reach:g} um of a whole spare cluster ({words})")
 
 
 def main():
