@@ -466,3 +466,13 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - 923,439 (A0 cells, spares included)
+   * - 040 saturation interrupt, A1 and B1 on the spares (development)
+     - routed A1 and B1, metal only; clean route after the events go round
+       INV0
+     - +0.341 (A1, flow)
+     - 0
+     - +0.201 (B1, flow)
+     - +0.067 (flow)
+     -
+     - 0 (router, change's nets)
+     - 31 spares used, no cell added
