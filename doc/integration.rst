@@ -552,7 +552,7 @@ For the SoC they change:
   TopVia1 and TopMetal1 with their fill are those of A0 for A1 and of B0 for
   B1;
 - none of the ports, pins, the outline, the grid or the timing budgets at the
-  ports. The LEF abstract changes only in its Metal1 to Metal4 obstructions;
+  ports;
 - the netlist view and the SPEF, Liberty models and SDC of each revision,
   which ``make views-a1`` and ``make views-b1`` write under
   ``build/views_a1`` and ``build/views_b1``, with the spare map marking the

@@ -789,6 +789,9 @@ lassign [macro_box u_sequencer.u_inv1.u_macro] inv1_x0 inv1_y0 inv1_x1 inv1_y1
 set waypoints [list [list $inv0_x1 [expr {$inv0_y1 + [to_dbu 20]}]] \
     [list [expr {($inv0_x0 + $inv0_x1) / 2}] [expr {($inv1_y1 + $inv0_y0) / 2}]]]
 
+# The event flop drives a BUF4 of its own cluster first, since its Q pin may load
+# 300 fF and the first leg is about 1.5 mm long (runs record 040).
+
 proc route_via {net name} {
     set far [lindex [loads_of $net] end]
     foreach iterm [loads_of $net] {
@@ -797,7 +800,8 @@ proc route_via {net name} {
         }
     }
     set source $net
-    foreach point $::waypoints step {1 2} {
+    set start [pin_xy [driver_of $net]]
+    foreach point [concat [list $start] $::waypoints] step {1 2 3} {
         set cells [take_cells {buf_4} $point "repeater $step of $name"]
         set next [cut_pin $far ${name}_leg$step]
         $next setDoNotTouch 0

@@ -43,7 +43,7 @@ sat-function: sat-source
 
 # SYNTHESIS OF THE CHANGED RTL
 # The netlist that sign-off compares with the patched layouts. It is not placed.
-SAT_RTL_FILES = $(addprefix $(SAT_SRC)/,$(RTL_FILES))
+SAT_RTL_FILES := $(addprefix $(SAT_SRC)/,$(RTL_FILES))
 
 $(FLOW_BUILD)/sat_synth.stamp: $(SAT_SRC)/design.json FORCE
 	$(call content_stamp,$(SAT_RTL_FILES) $(SYNTH_SCRIPT) constraints/zap_engine.sdc tools/tools.mk,$(SYNTH_CLK_PERIOD) $(SYNTH_RUN))
@@ -169,10 +169,9 @@ sat-checks: $(A1_BUILD)/6_final.def $(B1_BUILD)/6_final.def
 
 # The routed netlists of A1 and B1 against the patched RTL.
 .PHONY: equiv-final-sat
-equiv-final-sat: private RTL_FILES = $(SAT_RTL_FILES)
-equiv-final-sat: $(A1_BUILD)/6_final.def $(B1_BUILD)/6_final.def $(SAT_SRC)/design.json
-	$(call equiv_job,build/equiv_a1,$(A1_RESULTS)/6_final.v)
-	$(call equiv_job,build/equiv_b1,$(B1_RESULTS)/6_final.v)
+equiv-final-sat: $(A1_BUILD)/6_final.def $(B1_BUILD)/6_final.def $(SAT_SRC)/synth/zap_engine.v
+	$(call sat_equiv_job,build/equiv_a1,$(A1_RESULTS)/6_final.v)
+	$(call sat_equiv_job,build/equiv_b1,$(B1_RESULTS)/6_final.v)
 
 # TIMING WITH FILL, VIEWS AND SIGN-OFF
 .PHONY: fill-timing-sat views-a1 views-b1 signoff-sat
