@@ -27,6 +27,7 @@ BIN = 40.0
 DENSITY_STEPS = (0.3, 0.5, 0.7)
 SCALE_BAR = 200.0
 SPARE_MARK = 26.0
+WIRE_WIDTH = 5.0
 
 # Colours, lowest first
 STYLE = (
@@ -40,6 +41,8 @@ STYLE = (
     ("swatch", None, 0x9a9a9a),
     ("pin", 0xd9480f, None),
     ("spare", 0xc2188b, 0x6a0d4c),
+    ("wire", 0xf5a300, None),
+    ("used", 0xf5a300, 0x7a4f00),
     ("note", 0x707070, None),
     ("macro_label", 0xffffff, None),
     ("label", 0x1e1e1e, None),
@@ -95,6 +98,37 @@ def read_def(path):
     if not die or not components or not pins:
         raise RuntimeError(f"picture: no die area, components or pins in {path}")
     return die, components, pins, blockages
+
+
+def read_wires(path, names):
+    """Segments of the named nets' routing, in um, as pairs of points."""
+    segments = []
+    units, inside, name = 1000.0, False, None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            if words[0] == "NETS":
+                inside = True
+                continue
+            if not inside:
+                continue
+            if words[0] == "END":
+                break
+            if words[0] == "-":
+                name = words[1]
+            if name not in names or "RECT" in words:
+                continue
+            last = [None, None]
+            points = []
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line):
+                last = [last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units]
+                points.append(tuple(last))
+            segments += list(zip(points, points[1:]))
+    return segments
 
 
 def macro_name(instance):
@@ -202,10 +236,25 @@ for name, master, x, y, orient in components:
         width, height = sizes[master]
         clusters.setdefault(cluster[1], pya.DBox())
         clusters[cluster[1]] += pya.DBox(x, y, x + width, y + height)
-for box in clusters.values():
+# After a metal-only change (-rd changes=FILE, its change list) the clusters that it
+# used and the wiring of its nets are drawn apart.
+used, new_nets = set(), set()
+if globals().get("changes"):
+    for row in open(changes).read().split("\n")[1:]:  # noqa: F821 (given by -rd)
+        fields = row.split("\t")
+        if len(fields) == 5 and fields[0] == "use":
+            used.add(re.sub(r"^spare_", "", fields[1]))
+        elif len(fields) == 5 and fields[0] in ("create", "join") and fields[3]:
+            new_nets.add(fields[3])
+for index, box in clusters.items():
     centre = box.center()
-    add("spare", itype(pya.DBox(centre.x - SPARE_MARK / 2, centre.y - SPARE_MARK / 2,
-                                centre.x + SPARE_MARK / 2, centre.y + SPARE_MARK / 2)))
+    add("used" if index in used else "spare", itype(pya.DBox(centre.x - SPARE_MARK / 2, centre.y - SPARE_MARK / 2,
+                                                           centre.x + SPARE_MARK / 2, centre.y + SPARE_MARK / 2)))
+wire_count = 0
+if new_nets:
+    for (x1, y1), (x2, y2) in read_wires(def_file, {name for name in new_nets if name.startswith("eco_sat_")}):  # noqa: F821
+        add("wire", itype(pya.DPath([pya.DPoint(x1, y1), pya.DPoint(x2, y2)], WIRE_WIDTH)))
+        wire_count += 1
 
 # PINS
 # A tick for each pin, pointing out of the core from the nearest edge, and one label
@@ -260,7 +309,15 @@ if clusters:
     swatch = itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
                             x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2))
     add("spare", swatch)
-    label_boxes.append(text("note", f"spare cluster ({len(clusters)})", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre"))
+    box = text("note", f"spare cluster ({len(clusters) - len(used)})", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
+    label_boxes.append(box)
+if used:
+    x = box.right + 4 * GAP
+    swatch = itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
+                            x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2))
+    add("used", swatch)
+    box = text("note", f"used by the change ({len(used)}), new wires", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
+    label_boxes.append(box)
 
 bar_y = die_box.bottom - TICK - GAP - TEXT_HEIGHT / 2
 add("note", itype(pya.DBox(die_box.left, bar_y - 3.0, die_box.left + SCALE_BAR, bar_y + 3.0)))

@@ -253,3 +253,7 @@ density-sat: $(A1_BUILD)/6_filled.gds $(B1_BUILD)/6_filled.gds
 	@# The TopMetal2 minimum fails by design, so only a run that ends without a verdict fails here.
 	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_a1.log
 	grep -q "^SIGNOFF [A-Z]* zap_engine_density" build/density_b1.log
+
+# The picture of A1's layout in doc/, with the used spares and the new wires marked.
+doc/layout_a1.png: $(A1_BUILD)/6_final.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd png=$@ -rd size=900x620 -rd changes=$(A1_BUILD)/eco/changes.tsv
