@@ -1116,6 +1116,63 @@ changed net. The event registers and every ``entry_sum`` end must keep
 positive slack, or the fallback of the plan (the sum's top bits registered by
 spare flops) would follow.
 
+The change as made
+~~~~~~~~~~~~~~~~~~
+
+The script chose the same spares and taps on A0's and B0's databases: 33 cells
+of twelve clusters, three tie-high cells among them. ``changes.tsv`` of each
+revision lists every pin; in sum the change creates 35 nets, joins 130 pins,
+cuts 15 and takes 86 spare inputs off their ties, five tie nets falling empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Clusters
+     - Clock leaf, reset net, scan enable net; chain place
+   * - Event 0 and its first repeater; isolation of the negative overflow
+     - ``spare_75``
+     - ``clknet_leaf_25_clk``, ``net14132``, ``scan_en_net_616``; ahead of
+       ``u_correction.fifo_act[0]``
+   * - Event 1 and its first repeater
+     - ``spare_77``
+     - ``clknet_leaf_5_clk``, ``net15898``, ``net22340``; ahead of
+       ``u_correction.write_ptr[1]``
+   * - Isolation of the positive overflow
+     - ``spare_80``
+     -
+   * - Repeaters round INV0
+     - ``spare_27``, ``spare_20`` (event 0), ``spare_29``, ``spare_16``
+       (event 1)
+     -
+   * - SAT0 and the status clear
+     - ``spare_22``
+     - ``clknet_leaf_350_clk``, ``net14202``, ``net25060``; ahead of
+       ``u_bridge.acc_wdata[25]``
+   * - SAT1 and ``irq_level``
+     - ``spare_15``
+     - ``clknet_leaf_380_clk``, ``net23745``, ``net23419``; ahead of
+       ``u_compress.dropped[2]``
+   * - IRQ_ENABLE bit 6
+     - ``spare_04``
+     - ``clknet_leaf_386_clk``, ``net14083``, ``net17861``; ahead of
+       ``u_wedge1.upd_window[5]``
+   * - IRQ_ENABLE bit 7 and read data bit 6
+     - ``spare_14``
+     - ``clknet_leaf_225_clk``, ``net14098``, ``scan_en_net_228``; ahead of
+       ``u_regs.cfg_q256[21]``
+   * - Read data bit 7
+     - ``spare_21``
+     -
+
+Each leaf is the nearest ungated ``clk`` leaf with fewer than eight sinks, so
+the added wire stays short for slew and the new flop's arrival is that of the
+register file or the store round it. Each reset and scan-enable net is the
+nearest with room in its tree, and each tap the net of its function with room
+and, past 1.5 ns of slack, the nearest. The two overflow taps are branches
+with 0.7 and 0.8 ns of slack on A0 (0.55 and 0.61 ns on B0). Read data bits 6
+and 7 and ``irq_level`` are the three D nets cut.
+
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
