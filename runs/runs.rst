@@ -476,3 +476,14 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0 (router, change's nets)
      - 31 spares used, no cell added
+   * - 041 release run of 1.4: A0 and B0 from a clean checkout, A1 and B1 in
+       the development build
+     - A0 SIGNOFF PASS; B0 killed by memory; A1 and B1 29 checks pass, goals
+       (tie cells counted) and record fail
+     - +0.374 (A0), +0.364 (A1)
+     - 0
+     - +0.220 (B1)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A0 and A1), no cell added or moved
