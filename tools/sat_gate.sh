@@ -72,18 +72,10 @@ gates=(u_sequencer.g_lane[0].u_lane.u_gate.u_cell u_sequencer.g_lane[1].u_lane.u
 } > "$out/zap_sat_gate_tb.sv"
 
 # FILE LIST
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 root=$(pwd)
 {
-    echo "-DFUNCTIONAL"
     echo "+incdir+$root/$copy/tb"
-    echo "$cells/sg13g2_udp.v"
-    echo "$cells/sg13g2_stdcell.v"
-    for size in 512x32 64x64 256x48 256x16; do
-        echo "$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-    done
-    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    bash tools/kit_models.sh
     realpath "$netlist"
     echo "$root/$copy/tb/zap_tb.sv"
     echo "$root/$out/zap_sat_gate_tb.sv"

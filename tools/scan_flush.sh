@@ -27,17 +27,9 @@ if [ "$(wc -l < "$out/chains.txt")" -ne $chains ]; then
 fi
 
 # FILE LIST
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 filelist=$out/files.f
 {
-    echo "-DFUNCTIONAL"
-    echo "$cells/sg13g2_udp.v"
-    echo "$cells/sg13g2_stdcell.v"
-    for size in 512x32 64x64 256x48 256x16; do
-        echo "$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
-    done
-    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    bash tools/kit_models.sh
     echo "$out/zap_engine.v"
     echo "tb/zap_scan_tb.sv"
 } > "$filelist"
