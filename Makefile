@@ -182,12 +182,18 @@ eco-probe: $(B0_BUILD)/6_final.def
 # Every stage from the RTL to the filled GDS of A0 and of the B0 ECO, the sign-off
 # command on both side by side, and the project's own checks. It runs outside CI.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Two whole sign-off runs side by side: $(1) and $(3) the configurations, $(2) and $(4)
+# their folders under build/. Both must end with exit 0.
+define signoff_pair
+	signoff run $(1) -j 8 --out build/$(2) $(SIGNOFF_FLAGS) > build/$(2).log 2>&1 & first=$$!; \
+	signoff run $(3) -j 8 --out build/$(4) $(SIGNOFF_FLAGS) > build/$(4).log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat build/$(2).log build/$(4).log; \
+	test $$first_status = 0 && test $$second_status = 0
+endef
+
 signoff: model-test xreset bench final floorplan-check scan-flush eco spare-check fill views views-b0 fill-timing equiv-final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff_full $(SIGNOFF_FLAGS) > build/signoff_full.log 2>&1 & a0=$$!; \
-	signoff run $(SIGNOFF_B0_CONFIG) -j 8 --out build/signoff_b0 $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
-	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; \
-	cat build/signoff_full.log build/signoff_b0.log; \
-	test $$a0_status = 0 && test $$b0_status = 0
+	$(call signoff_pair,$(SIGNOFF_CONFIG),signoff_full,$(SIGNOFF_B0_CONFIG),signoff_b0)
 	$(MAKE) --no-print-directory views-check views-check-b0 correlation fill-effect eco-probe
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b0 PERIOD=$(B0_PERIOD)

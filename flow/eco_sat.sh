@@ -22,6 +22,7 @@ for try in 1 2 3 4 5 6 7 8 9 10; do
     python3 "$flow/eco_route.py" scratch eco.def changes.tsv "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" \
         taps.tsv released.txt scratch.def nets.tsv > scratch_$try.log
     cat scratch_$try.log
+    rm -f routed.def
     SCRATCH_DEF=scratch.def $ROUTER_RUN "$flow/eco_route.tcl" > route_$try.log 2>&1 || true
 
     # A spare whose pin is shut in goes on the list and the patch is made again.
@@ -32,7 +33,7 @@ for try in 1 2 3 4 5 6 7 8 9 10; do
         patched=0
         continue
     fi
-    if ! grep -q "^wrote .*routed.def" route_$try.log; then
+    if [ ! -s routed.def ]; then
         tail -5 route_$try.log
         exit 1
     fi

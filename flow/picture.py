@@ -304,20 +304,22 @@ for index in range(len(bounds) - 1):
     add("swatch", swatch)
     box = text("note", f"{bounds[index]}-{bounds[index + 1]}%", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
     label_boxes.append(box)
+
+
+def cluster_mark(layer, label, after):
+    """A cluster's square and its label in the legend, right of the box after."""
+    x = after.right + 4 * GAP
+    add(layer, itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
+                              x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2)))
+    mark = text("note", label, x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
+    label_boxes.append(mark)
+    return mark
+
+
 if clusters:
-    x = box.right + 4 * GAP
-    swatch = itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
-                            x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2))
-    add("spare", swatch)
-    box = text("note", f"spare cluster ({len(clusters) - len(used)})", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
-    label_boxes.append(box)
+    box = cluster_mark("spare", f"spare cluster ({len(clusters) - len(used)})", box)
 if used:
-    x = box.right + 4 * GAP
-    swatch = itype(pya.DBox(x + (TEXT_HEIGHT - SPARE_MARK) / 2, legend_y - SPARE_MARK / 2,
-                            x + (TEXT_HEIGHT + SPARE_MARK) / 2, legend_y + SPARE_MARK / 2))
-    add("used", swatch)
-    box = text("note", f"used by the change ({len(used)}), new wires", x + TEXT_HEIGHT + GAP, legend_y, "left", "centre")
-    label_boxes.append(box)
+    box = cluster_mark("used", f"used by the change ({len(used)}), new wires", box)
 
 bar_y = die_box.bottom - TICK - GAP - TEXT_HEIGHT / 2
 add("note", itype(pya.DBox(die_box.left, bar_y - 3.0, die_box.left + SCALE_BAR, bar_y + 3.0)))

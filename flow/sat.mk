@@ -192,11 +192,7 @@ views-b1: $(B1_BUILD)/6_filled.gds
 # sign-off runs. A0 and B0 are signed off by make signoff.
 signoff-sat: model-test xreset sat-model-test sat-bench sat-synth sat-trial sat-refusals sat-checks sat-gate fill-sat \
         views-a1 views-b1 fill-timing-sat equiv-final-sat
-	signoff run signoff/zap_engine_a1.toml -j 8 --out build/signoff_a1 $(SIGNOFF_FLAGS) > build/signoff_a1.log 2>&1 & a1=$$!; \
-	signoff run signoff/zap_engine_b1.toml -j 8 --out build/signoff_b1 $(SIGNOFF_FLAGS) > build/signoff_b1.log 2>&1 & b1=$$!; \
-	wait $$a1; a1_status=$$?; wait $$b1; b1_status=$$?; \
-	cat build/signoff_a1.log build/signoff_b1.log; \
-	test $$a1_status = 0 && test $$b1_status = 0
+	$(call signoff_pair,signoff/zap_engine_a1.toml,signoff_a1,signoff/zap_engine_b1.toml,signoff_b1)
 	$(MAKE) --no-print-directory views-check-sat correlation-sat fill-effect-sat
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_a1 PERIOD=8.70
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b1 PERIOD=$(B0_PERIOD)

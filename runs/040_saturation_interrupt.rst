@@ -101,7 +101,7 @@ What that took:
   nets round them for the next try. ``flow/eco_route.py check`` stops the
   flow on any that are left: it failed on a route that left seven shorts.
 - The splice of such a route was caught by the final report's extraction
-  (``RCX-0577``, nets touching another net's metal), which is why the check
+  (nets touching another net's metal, and no parasitics kept), which is why the check
   was added.
 - Nets released round violations in the channel between BUF4's east end and
   INV0 came back up to 1.7 mm longer (``_034201_`` from 208 um to 1,976 um, by

@@ -49,9 +49,10 @@ Both whole sign-off runs, side by side, on the routes of commit 058148e::
 The two failed items of each run are listed in ``signoff/pending``. The own
 goals read 2 cells added and 5 removed, while frozen's base layers, the
 instances and their places of the DEF and both netlists' instance lists are
-unchanged: sign-off counts a tie cell by its output net, and the two tie-high
-cells that drive the SAT sets' constant had none in A0, while five tie-low
-cells lost every load and their nets were removed. The record check has no
+unchanged. The counts match the two tie-high cells that drive the SAT sets'
+constant, which had no output net in A0, and the five tie-low cells that lost
+every load and whose nets were removed, so sign-off seems to count a tie cell
+by its output net; this was not confirmed. The record check has no
 rows for A1 and B1, since the runs were made without ``--record``.
 
 .. list-table::

@@ -476,6 +476,17 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0 (router, change's nets)
      - 31 spares used, no cell added
+   * - 041 first sign-off of A1 and B1 (stopped)
+     - electrical failed: event flops' Q pins at 384 and 347 fF, first
+       repeater's input slew 2.6 ns; frozen, equiv and slack passed; stopped
+       before DRC
+     - pass (A1 and B1)
+     - 0
+     -
+     - +0.068
+     -
+     - 0
+     - 31 spares used
    * - 041 release run of 1.4: A0 and B0 from a clean checkout, A1 and B1 in
        the development build
      - A0 SIGNOFF PASS; B0 killed by memory; A1 and B1 29 checks pass, goals
