@@ -70,7 +70,7 @@ define write_views
 	    period=$(4); [ $${run#*:} = shift ] && period=40.0; \
 	    CORNER=$${run%:*} ZAP_MODE=$${run#*:} CLK_PERIOD=$$period \
 	        PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
-	        VIEWS_DIR=$(1) ODB_FILE=$(3) ZAP_SDC=$(abspath constraints/zap_engine.sdc) ZAP_FLOW=$(abspath flow) \
+	        VIEWS_DIR=$(1) ODB_FILE=$(3) ZAP_SDC=$(abspath $(or $(5),constraints/zap_engine.sdc)) ZAP_FLOW=$(abspath flow) \
 	        $(ROUTER_RUN) flow/views.tcl > $(1)/views_$${run%:*}_$${run#*:}.log 2>&1 || { tail -5 $(1)/views_$${run%:*}_$${run#*:}.log; exit 1; }; \
 	done
 	python3 flow/check_notch.py flow/config.mk $(1)/zap_engine.gds $(1)/zap_engine.lef
@@ -150,6 +150,7 @@ views-check-b0:
 # database was written by the open OpenROAD, which alone reads it.
 SIGNOFF_OUT ?= build/signoff_full
 PERIOD ?= 8.70
+TIMING_SDC ?= constraints/zap_engine.sdc
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 INSERTION_DIR = build/clock_insertion/$(notdir $(abspath $(SIGNOFF_OUT)))
 
@@ -157,7 +158,7 @@ clock-insertion:
 	@mkdir -p $(INSERTION_DIR)
 	rm -f $(INSERTION_DIR)/*.tsv $(INSERTION_DIR)/table.txt
 	for corner in $(SIGNOFF_CORNERS); do \
-	    SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner ZAP_SDC=$(abspath constraints/zap_engine.sdc) \
+	    SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner ZAP_SDC=$(abspath $(TIMING_SDC)) \
 	        ZAP_MODE=func SIGNOFF_CLK_PERIOD=$(PERIOD) TABLE=$(INSERTION_DIR)/$$corner.tsv \
 	        openroad -no_splash -no_init -threads 4 -exit flow/clock_insertion.tcl > $(INSERTION_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(INSERTION_DIR)/$$corner.log; exit 1; }; \
@@ -215,7 +216,7 @@ worst-paths:
 	for pair in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
 	    corner=$${pair%:*}; \
 	    SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner PATH_DELAY=$${pair#*:} ZAP_MODE=func SIGNOFF_CLK_PERIOD=$(PERIOD) \
-	        ZAP_SDC=$(abspath constraints/zap_engine.sdc) REPORT=$(WORST_PATHS_DIR)/$$corner.rpt \
+	        ZAP_SDC=$(abspath $(TIMING_SDC)) REPORT=$(WORST_PATHS_DIR)/$$corner.rpt \
 	        $(TIMER_RUN) flow/worst_paths.tcl > $(WORST_PATHS_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(WORST_PATHS_DIR)/$$corner.log; exit 1; }; \
 	done

@@ -345,7 +345,8 @@ def splice(patched_def, routed_def, nets_tsv, final_def):
                 raise SystemExit('eco_route: %s is missing from %s' % (name, routed_def))
             old_connections, old_routing = routing_of(block)
             new_connections, new_routing = routing_of(routed[name])
-            if not new_routing:
+            # A net left with its driver alone, such as an emptied tie net, has nothing to route.
+            if not new_routing and len(re.findall(r'\( \S+ \S+ \)', old_connections)) > 1:
                 raise SystemExit('eco_route: %s has no routing in %s' % (name, routed_def))
             lines.append(old_connections + new_routing + ' ;')
             replaced += 1

@@ -158,13 +158,6 @@ proc join_pin {iterm net note} {
         $old setDoNotTouch 0
         $iterm disconnect
         record leave [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old getName] "pin taken off"
-        if {[string match spare_*_tie_* [$old getName]] && ![llength [loads_of $old]]} {
-            record remove "" "" [$old getName] "tie net left without loads"
-            set tie [[driver_of $old] getInst]
-            $tie setDoNotTouch 0
-            odb::dbNet_destroy $old
-            $tie setDoNotTouch 1
-        }
     }
     # B0's round keeps its clock nets dont_touch, which holds against the repairs, not
     # against this change.
@@ -200,7 +193,7 @@ proc cut_pin {iterm name} {
 # nearest cluster that still has all of them.
 set clusters {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(spare_\d+)_(\w+)_0$} [$inst getName] -> prefix type] || [regexp {^(spare_\d+)_(tiehi)$} [$inst getName] -> prefix type]} {
+    if {[regexp {^(spare_\d+)_(\w+)_0$} [$inst getName] -> prefix type]} {
         dict set clusters $prefix $type $inst
         if {$type eq "sdfrbpq_1"} {
             dict set clusters $prefix centre [pin_xy [$inst findITerm Q]]
@@ -731,14 +724,10 @@ foreach actuator {0 1} {
     [pin_of $cells o21ai_1 Y] connect $hold_low
     record join [[dict get $cells o21ai_1] getName] Y [$hold_low getName] "SAT$actuator kept, low"
 
-    set tie_high [[dict get $::clusters [dict get $cells prefix] tiehi] findITerm L_HI]
-    [$tie_high getInst] setDoNotTouch 0
-    set high [new_net high_$actuator]
-    $tie_high connect $high
-    record join [[$tie_high getInst] getName] L_HI [$high getName] "constant for the set"
+    # While SATa is kept, the flop's own output is high, so it serves as the constant.
     set next [new_net status_d_$actuator]
     join_pin [pin_of $cells mux2_1 S] $hold_low "SAT$actuator kept, low"
-    join_pin [pin_of $cells mux2_1 A0] $high "kept"
+    join_pin [pin_of $cells mux2_1 A0] $status "SAT$actuator kept"
     join_pin [pin_of $cells mux2_1 A1] [lindex $events $actuator] "event of actuator $actuator"
     [pin_of $cells mux2_1 X] connect $next
     join_pin [$flop findITerm D] $next "SAT$actuator next"
@@ -850,6 +839,8 @@ foreach actuator {0 1} {
 }
 or_into u_regs.irq_level irq_level [lindex $status_nets 0] [lindex $enable_nets 0] \
     [lindex $status_nets 1] [lindex $enable_nets 1]
+
+source $::env(ZAP_FLOW)/eco_reset.tcl
 
 # SPARES
 # The used cells lose their tie, and nothing else of the base layers changes.

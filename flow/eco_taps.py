@@ -68,13 +68,26 @@ class Netlist:
         self.functions = liberty_functions(liberty)
         self.driver = {}
         self.code = {}
+        self.flop_output = {}
         for master, name, pins in netlist_instances(netlist):
             outputs = self.functions.get(master, {})
             for pin, net in pins.items():
                 if pin in outputs:
                     self.driver[net] = (master, pins, pin)
+            # A register that resets to 1 sits in a flop that resets to 0 and holds its
+            # complement.
+            if self.is_source(master) and 'Q' in pins:
+                register, _, kind = name.lstrip('\\').partition('$')
+                self.flop_output[register] = (pins['Q'], bool(re.match(r'_DFFE?_P[PN]1', kind)))
         self.random = random.Random(1)
         self.value = {}
+        self.ports = set()
+        for match in re.finditer(r'^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;', open(netlist).read(), re.M):
+            high, low, name = match.groups()
+            if high is None:
+                self.ports.add(name)
+            else:
+                self.ports.update('%s[%d]' % (name, bit) for bit in range(int(low), int(high) + 1))
 
     def is_source(self, master):
         return master.startswith(('sg13g2_sdf', 'sg13g2_df', 'RM_')) or 'tie' in master
@@ -95,18 +108,31 @@ class Netlist:
         self.value[net] = value
         return value
 
-    def register(self, name):
+    # A register's output net keeps the register's name, or else its flop does.
+    def output_of(self, name):
         for key in (name, '\\' + name):
             if key in self.driver:
-                return self.signal(key)
+                return key, False
+        if name in self.flop_output:
+            return self.flop_output[name]
         raise SystemExit('eco_taps: no register output %s in the netlist' % name)
 
+    def register(self, name):
+        net, inverted = self.output_of(name)
+        value = self.signal(net)
+        return invert(value) if inverted else value
+
     def set_register(self, name, value):
-        for key in (name, '\\' + name):
-            if key in self.driver:
-                self.value[key] = value
-                return value
-        raise SystemExit('eco_taps: no register output %s in the netlist' % name)
+        net, inverted = self.output_of(name)
+        self.value[net] = invert(value) if inverted else value
+        return value
+
+
+    def set_port(self, name, value):
+        if name not in self.ports:
+            raise SystemExit('eco_taps: no input port %s in the netlist' % name)
+        self.value[name] = value
+        return value
 
 
 def invert(value):
@@ -184,6 +210,17 @@ def main():
         'write_data_6': design.register('u_bridge.acc_wdata[6]'),
         'write_data_7': design.register('u_bridge.acc_wdata[7]'),
     }
+
+    # AHB SLAVE AND ITS RESET
+    hresetn = design.set_port('hresetn', bias.getrandbits(PATTERNS))
+    test_mode = design.set_port('test_mode', bias.getrandbits(PATTERNS))
+    stage2 = design.register('u_reset_hclk.stage2')
+    roles.update({
+        'bus_select': design.set_port('hsel', bias.getrandbits(PATTERNS)),
+        'hclk_reset': hresetn,
+        'hclk_reset_bypass': (test_mode & hresetn) | (invert(test_mode) & stage2),
+    })
+
     wanted = {}
     for role, value in roles.items():
         wanted.setdefault(value, []).append((role, 1))

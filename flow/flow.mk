@@ -268,7 +268,8 @@ define fill_timing
 	    kind=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
 	    period=$(4); [ $$mode = shift ] && period=40.0; \
 	    shapes=; [ $$kind = filled ] && shapes=$(1)/fill/shapes.txt; \
-	    $(REPORT_ENV) ZAP_MODE=$$mode CLK_PERIOD=$$period CORNER=$$corner PARASITICS=extraction ODB_FILE=$(2) \
+	    $(REPORT_ENV) ZAP_SDC=$(abspath $(or $(5),constraints/zap_engine.sdc)) ZAP_MODE=$$mode CLK_PERIOD=$$period \
+	        CORNER=$$corner PARASITICS=extraction ODB_FILE=$(2) \
 	        GUIDE_FILE= FILL_SHAPES=$$shapes REPORT=$(3)/$${kind}_$${mode}_$$corner.txt \
 	        $(ROUTER_RUN) flow/report_stage.tcl > $(3)/$${kind}_$${mode}_$$corner.log 2>&1 & \
 	    jobs="$$jobs $$!"; \

@@ -5,7 +5,8 @@
 include tools/eco.mk
 
 SAT_SRC := build/sat
-SAT_PATCH := eco/sat_interrupt.patch
+SAT_PATCH := eco/sat_interrupt.patch eco/hresetn_release.patch
+SAT_SDC := constraints/zap_engine_revision_1.sdc
 SAT_COPIED := $(RTL_FILES) $(wildcard rtl/*.svh tb/*.sv tb/*.sh tb/*.svh tb/sim_models/*.v model/*.py) \
     tests/cases/gen_cases.py design.json
 
@@ -19,10 +20,10 @@ $(SAT_SRC)/design.json: $(FLOW_BUILD)/sat_source.stamp
 	mkdir -p $(SAT_SRC)
 	cp -r rtl tb model tests design.json $(SAT_SRC)/
 	rm -rf $(SAT_SRC)/model/__pycache__
-	patch -d $(SAT_SRC) -p1 --no-backup-if-mismatch --quiet < $(SAT_PATCH)
+	for patch in $(SAT_PATCH); do patch -d $(SAT_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
 	ln -s $(abspath tools) $(SAT_SRC)/tools
 	python3 $(SAT_SRC)/tests/cases/gen_cases.py > $(SAT_SRC)/cases.log
-	sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(SAT_SRC)/\1/#g' -e 's#\["\(rtl\|tb\)"\]#["$(SAT_SRC)/\1"]#g' $@
+	sed -i -e 's#"constraints/zap_engine.sdc"#"$(SAT_SDC)"#' -e 's#"\(rtl\|tb\|model\|tests\)/#"$(SAT_SRC)/\1/#g' -e 's#\["\(rtl\|tb\)"\]#["$(SAT_SRC)/\1"]#g' $@
 	@echo "sat-source: $(SAT_PATCH) applied to $(SAT_SRC)"
 
 sat-source: $(SAT_SRC)/design.json
@@ -61,14 +62,14 @@ sat-synth: $(SAT_SRC)/synth/zap_engine.v
 # One script on each base database: A1 on A0's at 8.70 ns, B1 on B0's at 8.33 ns. The
 # spliced DEF becomes the revision's database, and the stock flow's final report and
 # GDS merge run on it as a flow variant of its own, as for B0.
-SAT_ECO_INPUTS = tools/eco.mk flow/eco_sat.sh flow/eco_sat.tcl flow/eco_taps.py flow/eco_route.py flow/eco_route.tcl \
-    flow/read_def.tcl flow/common.tcl flow/corner_libraries.tcl constraints/zap_engine.sdc tools/tools.mk
+SAT_ECO_INPUTS = tools/eco.mk flow/eco_sat.sh flow/eco_sat.tcl flow/eco_reset.tcl flow/eco_taps.py flow/eco_route.py \
+    flow/eco_route.tcl flow/read_def.tcl flow/common.tcl flow/corner_libraries.tcl constraints/zap_engine.sdc $(SAT_SDC) tools/tools.mk
 
 # $(1) is the revision, $(2) its base's results folder, $(3) its base's DEF, $(4) the period.
 define sat_revision
 	rm -rf $(FLOW_BUILD)/$(1) $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1) $(ORFS_WORK)/logs/ihp-sg13g2/zap_engine/$(1)
 	mkdir -p $(FLOW_BUILD)/$(1)/reports $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)
-	$(REPORT_ENV) CORNER=slow CLK_PERIOD=$(4) ECO_DIR=$(abspath $(FLOW_BUILD)/$(1)/eco) BASE_ODB=$(2)/6_final.odb \
+	$(REPORT_ENV) ZAP_SDC=$(abspath $(SAT_SDC)) CORNER=slow CLK_PERIOD=$(4) ECO_DIR=$(abspath $(FLOW_BUILD)/$(1)/eco) BASE_ODB=$(2)/6_final.odb \
 	    BASE_DEF=$(abspath $(3)) BASE_NETLIST=$(2)/6_final.v ROUTER_RUN="$(ROUTER_RUN)" \
 	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_ROUTE_HOOK="$(ECO_ROUTE_HOOK)" bash flow/eco_sat.sh > $(FLOW_BUILD)/$(1)/reports/eco.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/reports/eco.log; exit 1; }
@@ -83,7 +84,7 @@ define sat_revision
 	cp $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.gds
 	cp $(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.def
 	for corner in slow fast; do \
-	    $(REPORT_ENV) CLK_PERIOD=$(4) CORNER=$$corner PARASITICS=extraction \
+	    $(REPORT_ENV) ZAP_SDC=$(abspath $(SAT_SDC)) CLK_PERIOD=$(4) CORNER=$$corner PARASITICS=extraction \
 	        ODB_FILE=$(ORFS_WORK)/results/ihp-sg13g2/zap_engine/$(1)/6_final.odb GUIDE_FILE= \
 	        REPORT=$(FLOW_BUILD)/$(1)/reports/6_final_$(4)_$$corner.txt \
 	        $(ROUTER_RUN) flow/report_stage.tcl > $(FLOW_BUILD)/$(1)/reports/6_final_$(4)_$$corner.log 2>&1 || exit 1; \
@@ -176,16 +177,16 @@ equiv-final-sat: $(A1_BUILD)/6_final.def $(B1_BUILD)/6_final.def $(SAT_SRC)/synt
 # TIMING WITH FILL, VIEWS AND SIGN-OFF
 .PHONY: fill-timing-sat views-a1 views-b1 signoff-sat
 fill-timing-sat: fill-sat
-	$(call fill_timing,$(A1_BUILD),$(A1_RESULTS)/6_final.odb,$(A1_BUILD)/fill_timing,8.70)
-	$(call fill_timing,$(B1_BUILD),$(B1_RESULTS)/6_final.odb,$(B1_BUILD)/fill_timing,$(B0_PERIOD))
+	$(call fill_timing,$(A1_BUILD),$(A1_RESULTS)/6_final.odb,$(A1_BUILD)/fill_timing,8.70,$(SAT_SDC))
+	$(call fill_timing,$(B1_BUILD),$(B1_RESULTS)/6_final.odb,$(B1_BUILD)/fill_timing,$(B0_PERIOD),$(SAT_SDC))
 
 # Each revision's views add the change list: the spares used and the pins cut and joined.
 views-a1: $(A1_BUILD)/6_filled.gds
-	$(call write_views,build/views_a1,$(A1_BUILD)/6_filled.gds,$(A1_RESULTS)/6_final.odb,8.70)
+	$(call write_views,build/views_a1,$(A1_BUILD)/6_filled.gds,$(A1_RESULTS)/6_final.odb,8.70,$(SAT_SDC))
 	cp $(A1_BUILD)/eco/changes.tsv build/views_a1/zap_engine_changes.tsv
 
 views-b1: $(B1_BUILD)/6_filled.gds
-	$(call write_views,build/views_b1,$(B1_BUILD)/6_filled.gds,$(B1_RESULTS)/6_final.odb,$(B0_PERIOD))
+	$(call write_views,build/views_b1,$(B1_BUILD)/6_filled.gds,$(B1_RESULTS)/6_final.odb,$(B0_PERIOD),$(SAT_SDC))
 	cp $(B1_BUILD)/eco/changes.tsv build/views_b1/zap_engine_changes.tsv
 
 # A1 and B1 from the RTL and the patch, with A0 and B0 as their bases, and both whole
@@ -194,10 +195,10 @@ signoff-sat: model-test xreset sat-model-test sat-bench sat-synth sat-trial sat-
         views-a1 views-b1 fill-timing-sat equiv-final-sat
 	$(call signoff_pair,signoff/zap_engine_a1.toml,signoff_a1,signoff/zap_engine_b1.toml,signoff_b1)
 	$(MAKE) --no-print-directory views-check-sat correlation-sat fill-effect-sat
-	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_a1 PERIOD=8.70
-	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b1 PERIOD=$(B0_PERIOD)
-	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_a1 PERIOD=8.70
-	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_b1 PERIOD=$(B0_PERIOD)
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_a1 PERIOD=8.70 TIMING_SDC=$(SAT_SDC)
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=build/signoff_b1 PERIOD=$(B0_PERIOD) TIMING_SDC=$(SAT_SDC)
+	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_a1 PERIOD=8.70 TIMING_SDC=$(SAT_SDC)
+	$(MAKE) --no-print-directory clock-insertion SIGNOFF_OUT=build/signoff_b1 PERIOD=$(B0_PERIOD) TIMING_SDC=$(SAT_SDC)
 
 .PHONY: views-check-sat correlation-sat fill-effect-sat
 views-check-sat:

@@ -34,13 +34,6 @@ modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer of the clk domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset_hclk.stage1", "u_reset_hclk.stage2"]
-modes = ["func"]
-reason = "hresetn asserts asynchronously and is released through the two-stage reset synchronizer of the hclk domain"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]

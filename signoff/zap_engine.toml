@@ -1,4 +1,4 @@
-include = ["signoff/zap_engine.limits.toml", "signoff/zap_engine.common.toml"]
+include = ["signoff/zap_engine.limits.toml", "signoff/zap_engine.common.toml", "signoff/zap_engine.hresetn_sync.toml"]
 design = "design.json"
 
 [files]

@@ -22,13 +22,21 @@ reason = "A1 is a metal-only change on A0's routed database: the six spare flops
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/zap_engine.sdc"]
+sdc = ["constraints/zap_engine_revision_1.sdc"]
 vars = { SIGNOFF_CLK_PERIOD = "8.70", ZAP_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/zap_engine.sdc"]
+sdc = ["constraints/zap_engine_revision_1.sdc"]
 vars = { SIGNOFF_CLK_PERIOD = "40.0", ZAP_MODE = "shift" }
+
+# HRESETN ON HCLK
+# The AHB slave and the bridge take hresetn without a synchronizer, so its release is
+# an AHB-Lite input of hclk, with the specification's AHB-Lite input budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
 
 # TARGETS
 [[goal]]
