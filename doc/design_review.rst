@@ -247,3 +247,66 @@ requirements, the plan and the design of release 1.3.
        or above are neither cut nor joined.
      - Sign-off's frozen check of A1 and B1 with Via4, Metal5, TopVia1 and
        TopMetal1 held
+
+Review of the hresetn release
+-----------------------------
+
+A transfer on the first two ``hclk`` edges after ``hresetn`` rose was answered
+OKAY and lost in A0 and B0, because the AHB slave and the bridge left reset
+through a synchronizer two edges later (specification, section hresetn
+release). The mend of A1 and B1 was reviewed in the same way, by a reviewer
+who had the requirements, the plan, the documents and the patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A transfer sampled on the first or second ``hclk`` edge after
+       ``hresetn`` rose ended with a zero-wait OKAY and no effect: a write
+       was lost and a read returned zero.
+     - serious
+     - The slave and the bridge's ``hclk`` side take ``hresetn`` directly,
+       whose release AHB-Lite puts on an ``hclk`` edge, and the release is
+       timed as an AHB-Lite input; ``hsel`` is gated by the reset.
+     - ``+test=reset_hclk`` of the patched copy: a write and a read on the
+       first and on the second edge, each read back; sign-off's slack and
+       sdc items of A1 and B1
+   * - 22
+     - With both resets released together, the slave's view of the ``clk``
+       domain's reset (CLKRST) comes out of ``hresetn`` showing the domain
+       running and then sees it in reset, so the transfers on edges 1 to 3
+       end with ERROR and the fourth is served, where A0 served the third
+       and the documents promised service on the first.
+     - serious
+     - ERROR is a refusal without effect, which the requirements allow. The
+       documents give the rule (ERROR may come until the third edge after
+       the ``clk`` domain leaves reset) and the changed first edge for the
+       SoC's firmware.
+     - ``+test=reset_both``: both resets together, a write on edge 1, 2, 3
+       or 4 at several ``clk`` phases, judged by that rule
+   * - 23
+     - The bench accepted ERROR for the transfers after ``hresetn`` alone,
+       so a slave that refused them passed.
+     - moderate
+     - The bench requires OKAY with the effect after ``hresetn`` alone, and
+       puts the first transfer after each ``hresetn`` cut on the first edge.
+     - ``+test=reset_hclk``, seen to fail with CLKRST's reset value
+       inverted
+   * - 24
+     - No test drove a selected transfer while ``hresetn`` was low, so the
+       ``hsel`` gate was covered by equivalence alone.
+     - minor
+     - The bench drives selected reads and writes while ``hresetn`` is low
+       and checks that nothing changes.
+     - ``+test=reset_hclk``, seen to fail without the gate
+
+The reviewer also found sound: service after ``hresetn`` alone in each of 16
+cycles of a write handshake, the 40 ns minimum of ``hresetn``, the ``rst_n``
+rule, ``irq`` across ``hresetn``, test mode, the netlist patch's logic against
+the patched RTL, fan-out and the timing of the release.

@@ -195,10 +195,13 @@ which a timer applies only with propagated clocks.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage reset
-synchronizer of its own domain. The minimum lengths follow from the waits of
-the bridge (ZAP learning engine specification, section Clocks, resets and
-modes).
+Each reset is asserted asynchronously. ``rst_n`` is released through a
+two-stage reset synchronizer of the ``clk`` domain. In A1 and B1 the ``hclk``
+domain takes ``hresetn`` without a synchronizer, so the SoC must release
+``hresetn`` on a rising edge of ``hclk``, as AHB-Lite requires, within the
+input budget of Port timing. In A0 and B0 ``hresetn`` is released through a
+synchronizer of its own. The minimum lengths follow from the waits of the
+bridge (ZAP learning engine specification, section Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +218,14 @@ modes).
    * - ``hresetn``
      - ``hclk``
      - 4 ``clk`` and 4 ``hclk`` cycles (40 ns)
-     - the domain leaves reset on the second rising ``hclk`` edge; the first
-       AHB transfer may start in the next cycle
+     - A1 and B1: the domain leaves reset at the release, and the first AHB
+       transfer may start on the next rising ``hclk`` edge. A0 and B0: the
+       domain leaves reset on the second rising ``hclk`` edge, and the first
+       transfer may start on the third. In every revision a transfer may
+       end with ERROR until the third ``hclk`` edge after the ``clk`` domain
+       leaves reset. After both resets together, at the stated clocks, A1
+       and B1 refuse the first three edges and serve the fourth, and A0 and
+       B0 serve the third
 
 Either reset may be asserted alone. The outcomes that the SoC sees are these:
 
@@ -226,11 +235,18 @@ Either reset may be asserted alone. The outcomes that the SoC sees are these:
   it ends.
 - ``pesN_ready`` and ``cor_req_ready`` are low while the ``clk`` domain is in
   reset, and every AHB transfer in that time ends with ERROR. A transfer that
-  ``rst_n`` cuts ends with ERROR, and its write may or may not have been done.
+  ``rst_n`` cuts ends with ERROR, or with OKAY when the ``clk`` side had
+  already done the access (a read then returns the value read before the
+  reset). Its write may or may not have been done.
 - A frame cut by ``rst_n`` is never completed, so the formatter must discard a
   frame that has no ``fmt_last`` when the next ``fmt_first`` arrives.
-- ``hreadyout`` is high in reset, so an AHB address phase in the two cycles
-  before the ``hclk`` domain leaves reset ends OKAY without effect.
+- ``hreadyout`` is high in reset, as AHB-Lite requires. In A1 and B1 a transfer
+  seen while ``hresetn`` is low starts nothing. In A0 and B0 an address phase
+  on the first or second ``hclk`` edge after the release ends OKAY without
+  effect, so the SoC's first transfer to A0 or B0 must wait for the third
+  edge.
+- ``irq`` is low while the ``hclk`` domain is in reset and follows IRQ_STATUS
+  and IRQ_ENABLE again after it.
 - After ``hresetn`` the bridge starts no transfer until it has seen its old
   acknowledge low.
 
@@ -246,7 +262,7 @@ from the mean clock arrival at the block's registers (the mean in the table of
 Clocks). An input budget is the latest time after that edge at which the SoC's
 data may reach the pin. An output budget is the time that the SoC keeps from
 the pin to its capturing register. The minimum is 0 ns on every port. The same
-budgets hold for A0 and B0.
+budgets hold for every revision, except the release of ``hresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +291,13 @@ budgets hold for A0 and B0.
      - own clock (``clk`` for the test controls)
      - 30% of the period
      - 30% of the period
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``, and ``hresetn`` in A0 and B0
      - none
      - asynchronous, bounded at 8.0 to the synchronizers
+     -
+   * - ``hresetn`` in A1 and B1
+     - ``hclk``
+     - asserted asynchronously; release 4.5, with recovery and removal timed
      -
    * - Every port in scan shift
      - own clock
@@ -544,15 +564,22 @@ Revisions A1 and B1
 
 A1 and B1 add the saturation interrupt, SAT0 and SAT1 in IRQ_STATUS and
 IRQ_ENABLE (interface specification, sections Saturation interrupt and
-Revisions), made on the spares of A0 and B0 in the metal and via layers alone.
-For the SoC they change:
+Revisions), and serve an AHB transfer on the first two ``hclk`` edges after
+``hresetn``, which A0 and B0 lose. Both are made on the spares of A0 and B0 in
+the metal and via layers alone. For the SoC they change:
 
 - the masks Metal1 to Metal4 and Via1 to Via3, seven in all. Every base layer
   (wells, implants, Activ, GatPoly, Cont and their fill) and Via4, Metal5,
   TopVia1 and TopMetal1 with their fill are those of A0 for A1 and of B0 for
   B1;
-- none of the ports, pins, the outline, the grid or the timing budgets at the
-  ports;
+- the release of ``hresetn``, which must come on a rising edge of ``hclk``
+  within the AHB-Lite input budget (see Resets and Port timing);
+- after both resets released together, the first transfer served: in A0 and
+  B0 on the third ``hclk`` edge, in A1 and B1 on the fourth, with ERROR
+  before it, so firmware that starts at once retries a transfer that ends
+  with ERROR;
+- none of the ports, pins, the outline, the grid or the other timing budgets
+  at the ports;
 - the netlist view and the SPEF, Liberty models and SDC of each revision,
   which ``make views-a1`` and ``make views-b1`` write under
   ``build/views_a1`` and ``build/views_b1``, with the spare map marking the

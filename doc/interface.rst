@@ -39,7 +39,9 @@ Ports
      - in
      - 1
      -
-     - reset of the ``hclk`` domain, active low, asynchronous assertion
+     - reset of the ``hclk`` domain, active low, asynchronous assertion; in
+       A1 and B1 it must be released on a rising edge of ``hclk``, as
+       AHB-Lite requires
    * - ``pes0_valid``, ``pes1_valid``
      - in
      - 1
@@ -131,7 +133,8 @@ Ports
      - out
      - 1
      - hclk
-     - level interrupt, high while IRQ_STATUS AND IRQ_ENABLE is not zero
+     - level interrupt, high while IRQ_STATUS AND IRQ_ENABLE is not zero,
+       low while the ``hclk`` domain is in reset
    * - ``test_mode``
      - in
      - 1
@@ -154,7 +157,8 @@ Ports
      - chain outputs
 
 Port timing is counted from the mean clock arrival at the registers, with a
-minimum of 0 ns. The same budgets hold for A0 and B0.
+minimum of 0 ns. The same budgets hold for every revision, except the release
+of ``hresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +178,11 @@ minimum of 0 ns. The same budgets hold for A0 and B0.
    * - AHB-Lite and ``irq``
      - 4.5
      - 4.5
-   * - Resets
+   * - ``rst_n``, and ``hresetn`` in A0 and B0
      - asynchronous, bounded at 8.0
+     -
+   * - ``hresetn`` in A1 and B1
+     - asynchronous assertion, release 4.5 on ``hclk``
      -
    * - All ports in shift mode
      - 10.0
@@ -186,20 +193,36 @@ Every port is driven by ``sg13g2_buf_4`` and loaded with 15 fF.
 AHB-Lite slave
 --------------
 
-The ``hclk`` domain leaves reset on the second rising edge of ``hclk`` after
-``hresetn`` rises, through its reset synchronizer, and a transfer may start in
-the next cycle. An address phase in the two cycles before that is not seen:
-``hreadyout`` is high in reset, as AHB-Lite requires, so such a transfer ends
-OKAY without effect. The ``clk`` domain likewise leaves reset on the second
-rising edge of ``clk`` after ``rst_n`` rises, and ``cor_req_ready``, a
-register of that domain, rises on the third.
+In A1 and B1 the ``hclk`` domain is reset by ``hresetn`` as it comes, and a
+transfer may start on the first rising edge of ``hclk`` after ``hresetn``
+rises. After ``hresetn`` alone such a transfer waits until the bridge's old
+acknowledge is seen low and ends OKAY with its effect, after seven to nine wait
+states. When ``rst_n`` is released with ``hresetn``, the ``clk`` domain's
+reset decides, as below: at the stated clocks the transfers on the first three
+edges end with ERROR, without effect, and the fourth is served. A transfer seen while
+``hresetn`` is low starts nothing, and ``hreadyout`` is high in reset, as
+AHB-Lite requires.
+
+In A0 and B0 the ``hclk`` domain leaves reset through a reset synchronizer, on
+the second rising edge of ``hclk`` after ``hresetn`` rises. An address phase
+sampled on the first or second edge is not seen: it ends OKAY without effect,
+and a read returns zero. Firmware must start no transfer to A0 or B0 before
+the third edge.
+
+The ``clk`` domain leaves reset on the second rising edge of ``clk`` after
+``rst_n`` rises, and ``cor_req_ready``, a register of that domain, rises on the
+third.
 
 A transfer is selected when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY. A selected transfer gets an
 ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low and then high)
 when ``hsize`` is not 3'b010, when ``haddr[1:0]`` is not zero, or when the
-``clk`` domain is in reset at the start of the transfer or while it waits.
-Every other transfer crosses the bridge and ends with OKAY after a wait of
+slave sees the ``clk`` domain in reset at the start of the transfer or while
+it waits. The slave sees that reset through a two-stage synchronizer of
+``hclk`` (CLKRST), so a transfer sampled on the first or second ``hclk`` edge
+after the ``clk`` domain leaves reset may still end with ERROR, and one
+sampled on the third or later is served. A transfer refused in this way has
+no effect. Every other transfer crosses the bridge and ends with OKAY after a wait of
 about 10 cycles, more when the resource is busy (see Collisions). Reserved
 addresses read as zero and ignore writes.
 
@@ -308,10 +331,11 @@ actuator a lie at 0x040 + 0x20 a. Fields not listed read as zero.
      -
      - as INV0
 
-CFG, GAIN, LIMIT and Q256 are read by the wedge interface at a window start
-(the active set) and copied to the update set at the window end, so an update
-always uses the set of its own window. A write during a window takes effect
-at the next window. A write to an INV field changes only that field. After
+The wedge interface loads CFG, GAIN, LIMIT and Q256 into its active set at the
+first PES after enabling and at every window end, and copies the active set to
+the update set at the window end, so an update always uses the set of its own
+window. A write is used from the first window that starts at or after the next
+window end. A write to an INV field changes only that field. After
 ``rst_n`` the ``clk`` domain clears ACC, COR and INV, so every table reads as
 zero until it is written.
 
@@ -356,34 +380,40 @@ Revisions
      - ``clk`` period
      - Made by
      - IRQ_STATUS and IRQ_ENABLE [7:6]
+     - Transfer on the first two ``hclk`` edges after ``hresetn``
    * - A0
      - 8.70 ns
      - the released netlist
      - read as 0, writes ignored
+     - OKAY without effect
    * - B0
      - 8.33 ns
      - timing ECO on the routed A0 database
      - read as 0, writes ignored
+     - OKAY without effect
    * - A1
      - 8.70 ns
      - metal-only functional ECO on the routed A0 database
      - SAT0 and SAT1 as above
+     - served
    * - B1
      - 8.33 ns
      - the same metal-only ECO on the routed B0 database
      - SAT0 and SAT1 as above
+     - served
 
-Every other register, port and timing figure of this document is the same in
-all four revisions.
+Apart from these columns and the release of ``hresetn`` (see Ports), every
+register, port and timing figure of this document is the same in all four
+revisions.
 
 Update timing
 -------------
 
-Every update takes 1,585 cycles, which UPD_CYCLES shows. A window whose
-update meets no other work lands on an exact schedule (ZAP learning engine
-specification, section Schedule of a window alone). Its frame header is then
-taken on the formatter port at the 4,170th rising edge of ``clk`` after the
-edge at which the window's last PES was taken.
+With two lanes, as built, every update takes 1,585 cycles, which UPD_CYCLES
+shows. A window whose update meets no other work lands on an exact schedule
+(ZAP learning engine specification, section Schedule of a window alone). Its
+frame header is then taken on the formatter port at the 4,170th rising edge of
+``clk`` after the edge at which the window's last PES was taken.
 
 Collisions
 ----------
@@ -409,7 +439,8 @@ Collisions
    * - Register access to COR or INV during the clear after ``rst_n``
      - Waits until the clear ends, so no early write is lost.
    * - Register access to INVa during actuator a's learning update
-     - Waits until the learning-update step ends (about 300 cycles).
+     - Waits until the learning-update step ends (about 300 cycles with two
+       lanes).
    * - PES of a new window for wedge w before the previous load cleared w
      - Waits in the queue; ``pesN_ready`` falls when the queue is full.
    * - Window end while the previous job of that actuator has not landed
@@ -422,21 +453,34 @@ Collisions
      - The new frame is dropped whole, DROPPED and IRQ DROPa are set.
    * - Frames of both actuators ready
      - Sent in the order their compression ended, actuator 0 first on a tie.
-   * - Settings written during a window
-     - Used from the next window on.
+   * - Settings written during a window, or between a window end and the
+       next PES
+     - Used from the first window that starts at or after the next window
+       end.
    * - Actuator disabled during a window
      - The window is abandoned without an update; a job already raised
        completes.
-   * - AHB transfer while the ``clk`` domain is in reset
-     - ERROR.
+   * - AHB transfer while the slave sees the ``clk`` domain in reset
+     - ERROR, without effect.
    * - ``rst_n`` during an AHB transfer
-     - The transfer ends with ERROR; a write may or may not have been done.
+     - The transfer ends with ERROR, or with OKAY when the ``clk`` side had
+       already done the access (a read then returns the value read before the
+       reset). A write may or may not have been done.
+   * - AHB transfer on the first or second ``hclk`` edge after ``hresetn``
+       rises
+     - Served in A1 and B1 after ``hresetn`` alone, refused with ERROR while
+       the slave sees the ``clk`` domain in reset; OKAY without effect in A0
+       and B0 (see AHB-Lite slave).
    * - ``hresetn`` during an AHB transfer
      - The bridge drops an access not yet started and completes a started
-       one without an acknowledge. The next transfer waits until the old
-       acknowledge is low.
+       one without an acknowledge. A COR or INV access that still waits for
+       the clear after ``rst_n`` counts as not started, and one that waits
+       for the store or the learning update as started. The next transfer
+       waits until the old acknowledge is low.
    * - Lookup request while ``cor_req_ready`` is low
      - Not taken, no response.
+   * - ``rst_n`` within three cycles after a taken lookup request
+     - No response.
    * - ``rst_n`` during a frame
      - The frame stops without ``fmt_last``; the next beat after the reset is
        a header.

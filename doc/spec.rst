@@ -83,14 +83,20 @@ Units
      -
 
 ``LANES`` is the sizing parameter of ``zap_engine`` (1 or 2). The design is
-built with ``LANES = 2``. With one lane the update takes about 2,900 cycles
-and both actuators land in about 9,200 cycles, over the throughput targets.
+built with ``LANES = 2``, and every cycle count of this document and of the
+interface specification is that of two lanes. With ``LANES = 1`` every update
+takes 2,997 cycles, the frame header of a window alone is taken at edge 5,582,
+and both actuators land about 9,380 cycles after the window end, over the
+throughput targets (runs record 042). An INVa access then waits up to about
+570 cycles during the learning update, and after a window that ends at the
+index wrap a PES at the real wedge rate can wait up to about 300 cycles,
+still within its wedge.
 
 Size
 ~~~~
 
 The statement of work estimates about 33,000 cells. One lane comes nearest
-that figure (32,209 cells after synthesis) but lands in about 9,200 cycles
+that figure (32,209 cells after synthesis) but lands in about 9,380 cycles
 against 7,486, so we build two lanes. The planned size is therefore the
 measured two-lane figure, 48,867 cells after synthesis (5,973 flops), about
 1.5 times the estimate, because each lane carries four 32 x 16 multipliers
@@ -362,6 +368,10 @@ to the other, and these mappings put the four in four different banks:
   end, so its first PES of the new window (one wedge, 1,871 cycles, later)
   waits about 780 cycles. Where the window end is only seen at the index wrap
   (see Windows), the PES queue of two holds the wedge 0 and wedge 1 PES.
+- PES of the next window share ACCa with the load. PES at the highest rate
+  stretch the load to about 2,050 cycles, and the frame header then comes
+  about 1,020 edges later than in the schedule of a window alone. At the real
+  wedge rate at most one PES meets a load.
 
 Schedule of a window alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +420,12 @@ clear has ended. The head of the queue is processed as follows.
 
 - While the actuator is disabled (CTRL.EN), PES are taken and dropped. A
   write that clears EN abandons the window in progress at once: its partial
-  sums are cleared from ACCa and no update is raised.
+  sums are cleared from ACCa and no update is raised. The clear is a pass
+  over ACCa of about 512 cycles, longer while PES come in. Meanwhile a PES of
+  a new window waits in the queue until the pass has cleared its wedge, and a
+  window end waits until the pass has ended, so a window that ends soon after
+  a re-enable is ended, counted in WINDOWS and shown in STATUS.JOBa up to
+  about 530 cycles late. Nothing is delayed at the real wedge rate.
 - The first PES after enabling starts a window at revolution 0, whatever its
   wedge. The active set (N, g, L, Q256) is loaded from the registers.
 - A revolution ends where the wedge index does not increase (w <= previous
@@ -461,9 +476,12 @@ read pass can give a byte that has wrapped. It then sends one frame:
   with ``fmt_last``.
 
 Frames are sent whole, in the order their compression ended (actuator 0 first
-on a tie). If CMPa still holds a frame that has not been sent completely when
-the next store of actuator a lands, the new frame is dropped whole: nothing is
-written to CMPa, DROPPED is incremented and IRQ bit DROPa is set.
+on a tie). The beat rate is free for the formatter. With ``fmt_ready`` high
+the design takes 321 cycles from a frame's header to its last beat, and its
+beats are not back to back. If CMPa still holds a frame that has not been sent
+completely when the next store of actuator a lands, the new frame is dropped
+whole: nothing is written to CMPa, DROPPED is incremented and IRQ bit DROPa is
+set.
 
 Clocks, resets and modes
 ------------------------
@@ -484,9 +502,16 @@ Clocks, resets and modes
      - 40 ns
      - AHB slave, the bridge's request side, ``irq``
 
-``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
-is asserted asynchronously and released through a two-stage reset
-synchronizer of its own domain, which ``test_mode`` bypasses.
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain, each
+asserted asynchronously. ``rst_n`` is released through a two-stage reset
+synchronizer, which ``test_mode`` bypasses. In A1 and B1 the ``hclk`` domain
+takes ``hresetn`` as it comes, because AHB-Lite releases it on an edge of
+``hclk`` and a master may start a transfer on the next edge, and ``hsel`` is
+gated by ``hresetn``, so that a transfer seen during the reset starts nothing
+and loads no holding register (section hresetn release). In A0 and B0
+``hresetn`` is released through a synchronizer of its own as well, and a
+transfer on the first two ``hclk`` edges after it rises is lost (interface
+specification, section AHB-Lite slave).
 
 The bridge is a four-phase handshake. The ``hclk`` side loads the address,
 direction and write data into holding registers, then raises ``req``. The
@@ -500,15 +525,19 @@ they are stable whenever the other side can sample them.
 Reset of one domain alone:
 
 - ``rst_n`` alone: the ``clk`` domain returns to its reset state, clears ACC,
-  COR and INV (512 cycles) and loses any update, store or frame in progress.
+  COR and INV (512 cycles) and loses any lookup, update, store or frame in
+  progress.
   A frame cut by the reset is never completed, so the formatter must discard a
   frame that has no ``fmt_last`` when the next ``fmt_first`` arrives. The
   ``hclk`` side sees the reset through a synchronizer (CLKRST) and ends a
-  waiting transfer, or any new one, with an ERROR response. ``pesN_ready`` and
+  waiting transfer with an ERROR response, or with OKAY when the ``clk`` side
+  had already done the access, and any new one with ERROR. ``pesN_ready`` and
   ``cor_req_ready`` are low during the reset.
 - ``hresetn`` alone: the ``hclk`` side drops ``req``. The ``clk`` side drops an
   access that it has not started when its synchronized ``req`` falls, and
-  completes one that it has started without raising ``ack``. After
+  completes one that it has started without raising ``ack``. A COR or INV
+  access that still waits for the clear after ``rst_n`` has not started, and
+  one that waits for the store or the learning update has. After
   ``hresetn`` the ``hclk`` side starts no transfer until it has seen ``ack``
   low, so a stale acknowledge never completes a later transfer.
 
@@ -1077,8 +1106,8 @@ a negative overflow, each with its own buffer tree. The patch script
      - NAND2
      - the write to the register block, the IRQ_STATUS address
    * - SAT0, SAT1
-     - OAI21 (not (status and not clear)), MUX2 with the cluster's tie-high
-       to set, flop
+     - OAI21 (not (status and not clear)), MUX2 that keeps SATa from the
+       flop's own output, which is high whenever SATa is kept, flop
      - write data bit 6 or 7, inverted
    * - IRQ_ENABLE bits 6 and 7
      - MUX2, flop
@@ -1119,10 +1148,13 @@ spare flops) would follow.
 The change as made
 ~~~~~~~~~~~~~~~~~~
 
-The script chose the same spares and taps on A0's and B0's databases: 33 cells
-of twelve clusters, three tie-high cells among them. ``changes.tsv`` of each
-revision lists every pin; in sum the change creates 35 nets, joins 130 pins,
-cuts 15 and takes 86 spare inputs off their ties, five tie nets falling empty.
+The script chose the same spares and taps on A0's and B0's databases: 35 cells
+of thirteen clusters, no tie cell among them, with the two of the ``hresetn``
+release (section hresetn release). ``changes.tsv`` of each revision lists
+every pin. In sum the change creates 35 nets, joins 136 pins, cuts 17 and takes
+89 spare inputs off their ties. Five tie nets fall empty and stay on their tie
+cells without a load, and no tie cell that had no output net gains one, so the
+tie cells are counted as in the base revision.
 
 .. list-table::
    :header-rows: 1
@@ -1190,3 +1222,60 @@ routed nets are then spliced into the patched DEF, whose other nets stay as
 they were. The change thus costs seven masks, Metal1 to Metal4 and Via1 to
 Via3. Metal1 to Metal4 get their fill anew, and every other layer keeps the
 base revision's fill.
+
+hresetn release (A1 and B1)
+---------------------------
+
+AHB-Lite asserts ``hresetn`` asynchronously and releases it on a rising edge of
+``hclk``, after which a master may start a transfer at once. In A0 and B0 the
+AHB slave and the bridge's ``hclk`` side leave reset two edges later, through
+the synchronizer ``u_reset_hclk``, and answer a transfer sampled on either edge
+with a zero-wait OKAY that is never decoded: a write is lost and a read returns
+zero. A1 and B1 mend this in the same metal and via layers as the saturation
+interrupt, from the same scripts.
+
+The second patch, ``eco/hresetn_release.patch``, is applied to the copy after
+the saturation interrupt's. It removes ``u_reset_hclk``, puts the reset pins
+of ``u_ahb`` and of the bridge's ``hclk`` side on ``hresetn`` itself, and ANDs
+``hsel`` with the reset in the slave's decode, so that a transfer seen during
+``hresetn`` starts nothing and loads no holding register. The write data's
+load is the slave's data state, which the reset holds off, and an assertion
+holds both loads low in reset. The bench's ``reset_hclk`` run adds a write and
+a read of GAIN0 on the first and on the second ``hclk`` edge after the
+release, each read back, puts the first access after every ``hresetn`` cut on
+the first edge, and drives selected transfers while ``hresetn`` is low. Its
+``reset_both`` run releases both resets together and places a write on each
+of the first four edges, at three phases of ``clk``. The slave sees the
+``clk`` domain's reset through CLKRST, which now leaves ``hresetn`` showing the
+domain running and then samples it, so after both resets together the
+transfers on the first three edges end with ERROR, without effect, where A0
+and B0 serve the third (interface specification, section AHB-Lite slave).
+
+The netlist patch (``flow/eco_reset.tcl``, run by the same patch script) finds
+its nets by function as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Taps and cuts
+   * - Reset of the ``hclk`` domain
+     - none
+     - the synchronizer's test bypass (a MUX2 that drives the ``hclk`` reset
+       tree) takes ``hresetn`` on its functional input too, next to its test
+       input, so the tree carries ``hresetn`` in every mode
+   * - ``hsel`` out of reset
+     - NAND2 and INV1 of one cluster
+     - the net that carries ``hsel`` into the decode is cut, and a net of the
+       ``hclk`` reset tree with room is tapped
+
+The synchronizer's two flops stay in place and in scan chain 7, and drive
+nothing else. On A0's and B0's databases the script takes ``spare_12`` at
+47 um from the decode and the reset net ``net9673`` (4 um).
+
+The release of ``hresetn`` is now timed. The revisions' constraints
+(``constraints/zap_engine_revision_1.sdc``) read A0's and give ``hresetn`` the
+AHB-Lite input budget of 4.5 ns on ``hclk`` in place of the reset ports'
+bound, so that recovery and removal are checked at every register that it
+resets. ``rst_n`` keeps its synchronizer and its bound.
