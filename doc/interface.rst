@@ -211,7 +211,8 @@ the third edge.
 
 The ``clk`` domain leaves reset on the second rising edge of ``clk`` after
 ``rst_n`` rises, and ``cor_req_ready``, a register of that domain, rises on the
-third.
+third. With ``test_mode`` at 1 the synchronizer is bypassed, so the domain
+leaves reset as ``rst_n`` rises and ``cor_req_ready`` rises on the first edge.
 
 A transfer is selected when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY. A selected transfer gets an

@@ -78,7 +78,7 @@ index fc27b47..97b91e1 100644
          .addr_in    (haddr[13:2]),
          .write_in   (hwrite),
 diff --git a/tb/zap_tb.sv b/tb/zap_tb.sv
-index a1bc554..8fe2054 100644
+index a1bc554..02937b6 100644
 --- a/tb/zap_tb.sv
 +++ b/tb/zap_tb.sv
 @@ -49,6 +49,8 @@ module zap_tb;
@@ -90,18 +90,22 @@ index a1bc554..8fe2054 100644
      localparam logic [7:0] OP_PES_REV      = 8'h21;
      localparam logic [7:0] OP_PES_ONE      = 8'h22;
  
-@@ -130,7 +132,9 @@ module zap_tb;
+@@ -130,7 +132,10 @@ module zap_tb;
      longint rstn_rise_cycle = -100000;
      longint rstn_fall_hcycle = 0;
      longint rstn_rise_hcycle = -100000;
++    bit     rstn_rise_bypassed = 1'b0;
 +    longint hresetn_fall_hcycle = -100000;
      longint hresetn_rise_hcycle = -100000;
 +    bit     hresetn_alone = 1'b0;
  
      always @(negedge rst_n) begin
          rstn_fall_cycle = cycle;
-@@ -142,7 +146,28 @@ module zap_tb;
+@@ -140,9 +145,31 @@ module zap_tb;
+     always @(posedge rst_n) begin
+         rstn_rise_cycle = cycle;
          rstn_rise_hcycle = hclk_cycle;
++        rstn_rise_bypassed = test_mode === 1'b1;
      end
  
 -    always @(posedge hresetn) hresetn_rise_hcycle = hclk_cycle;
@@ -130,7 +134,38 @@ index a1bc554..8fe2054 100644
  
      // SYNCHRONIZATION MARKS
      bit marks [256];
-@@ -902,8 +927,19 @@ module zap_tb;
+@@ -440,6 +467,7 @@ module zap_tb;
+         int act;
+         int wedge;
+         bit ok;
++        int ready_edge;
+         if (cycle < 4) begin
+             for (int i = 0; i < 4; i++) response_valid[i] = 1'b0;
+         end else if (rst_n === 1'b0) begin
+@@ -449,12 +477,16 @@ module zap_tb;
+             if (cor_rsp_data !== 32'h0) fail("cor_rsp_data not zero during rst_n");
+             req_ready_high_since_reset = 1'b0;
+         end else begin
+-            // ready on the third edge after release, one cycle after the
+-            // synchronizer releases the domain
+-            if (cycle - rstn_rise_cycle <= 2 && cor_req_ready !== 1'b0 && test_mode !== 1'b1)
+-                fail("cor_req_ready high before the clk domain left reset");
+-            if (cycle - rstn_rise_cycle >= 3 && cor_req_ready !== 1'b1)
+-                fail($sformatf("cor_req_ready low %0d cycles after rst_n released", cycle - rstn_rise_cycle));
++            // Ready on the third edge after release, one cycle after the
++            // synchronizer releases the domain. With test_mode at 1 the
++            // domain leaves reset with rst_n, so ready rises on the first edge.
++            ready_edge = rstn_rise_bypassed ? 1 : 3;
++            if (cycle - rstn_rise_cycle < ready_edge && cor_req_ready !== 1'b0)
++                fail($sformatf("cor_req_ready high after clk edge %0d since rst_n rose, test_mode %b, due high from edge %0d",
++                               cycle - rstn_rise_cycle, rstn_rise_bypassed, ready_edge));
++            if (cycle - rstn_rise_cycle >= ready_edge && cor_req_ready !== 1'b1)
++                fail($sformatf("cor_req_ready low after clk edge %0d since rst_n rose, test_mode %b, due high from edge %0d",
++                               cycle - rstn_rise_cycle, rstn_rise_bypassed, ready_edge));
+             if (cor_req_ready === 1'b1)
+                 req_ready_high_since_reset = 1'b1;
+             else if (req_ready_high_since_reset)
+@@ -902,8 +934,19 @@ module zap_tb;
      int           ahb_next_id = 0;
      bit           ahb_error_first = 1'b0;
      int           ahb_wait = 0;
@@ -150,7 +185,7 @@ index a1bc554..8fe2054 100644
      assign hready = dut_data_phase ? hreadyout : 1'b1;
  
      task automatic drive_address(input ahb_request_t request, input bit present);
-@@ -923,7 +959,9 @@ module zap_tb;
+@@ -923,7 +966,9 @@ module zap_tb;
      endtask
  
      always @(posedge hclk) begin : ahb_master
@@ -161,7 +196,7 @@ index a1bc554..8fe2054 100644
          if (hresetn !== 1'b1) begin
              if (ahb_data_busy) begin
                  ahb_aborted[ahb_data_request.id] = 1'b1;
-@@ -937,9 +975,14 @@ module zap_tb;
+@@ -937,9 +982,14 @@ module zap_tb;
              ahb_data_busy = 1'b0;
              dut_data_phase <= 1'b0;
              ahb_error_first = 1'b0;
@@ -177,7 +212,7 @@ index a1bc554..8fe2054 100644
          end else begin
              accepted = 1'b0;
              // data phase
-@@ -968,6 +1011,15 @@ module zap_tb;
+@@ -968,6 +1018,15 @@ module zap_tb;
                              $display("[%0t] hclk_cycle %0d AHB %s %h data %h resp %b after %0d cycles", $realtime, hclk_cycle,
                                       ahb_data_request.write ? "write" : "read", ahb_data_request.addr,
                                       ahb_data_request.write ? ahb_data_request.wdata : hrdata, hresp, ahb_wait);
@@ -193,7 +228,7 @@ index a1bc554..8fe2054 100644
                          ahb_done[ahb_data_request.id] = 1'b1;
                          ahb_data_busy = 1'b0;
                          ahb_error_first = 1'b0;
-@@ -993,7 +1045,7 @@ module zap_tb;
+@@ -993,7 +1052,7 @@ module zap_tb;
                  end
              end else begin
                  accepted = 1'b1;
@@ -202,7 +237,7 @@ index a1bc554..8fe2054 100644
                      fail($sformatf("slave not idle with no transfer: hreadyout %b hresp %b", hreadyout, hresp));
              end
  
-@@ -1025,6 +1077,44 @@ module zap_tb;
+@@ -1025,6 +1084,44 @@ module zap_tb;
          end
      end
  
@@ -247,7 +282,7 @@ index a1bc554..8fe2054 100644
      task automatic cor_write_started(input logic [13:0] addr, input logic [31:0] data);
          int a;
          int w;
-@@ -1173,7 +1263,11 @@ module zap_tb;
+@@ -1173,7 +1270,11 @@ module zap_tb;
              if (!cor_match(a, w, value, 1'b1))
                  fail($sformatf("COR%0d[%0d] read %h, expected one of %s", a, w, value, cor_candidates(a, w)));
          end else if ((value & mask) !== (expected & mask)) begin
@@ -260,7 +295,7 @@ index a1bc554..8fe2054 100644
          end
          if (addr == ADDR_IRQ_STATUS)
              irq_status_read(value);
-@@ -1329,7 +1423,9 @@ module zap_tb;
+@@ -1329,7 +1430,9 @@ module zap_tb;
  
      // A reset asserted a chosen number of hclk cycles after the address
      // phase of a transfer, or before it when the number is negative; the
@@ -271,7 +306,7 @@ index a1bc554..8fe2054 100644
      task automatic reset_in_transfer(input logic [13:0] addr, input bit write, input logic [31:0] wdata,
                                       input int which, input int after_cycles, input int length_ns,
                                       input bit held = 1'b0);
-@@ -1351,20 +1447,164 @@ module zap_tb;
+@@ -1351,20 +1454,164 @@ module zap_tb;
              repeat (after_cycles) @(posedge hclk);
              if (held && ahb_done[id])
                  fail($sformatf("transfer to %h ended before the reset", addr));
@@ -440,7 +475,7 @@ index a1bc554..8fe2054 100644
      task automatic after_hresetn();
          @(posedge hclk);
          #1;
-@@ -1603,6 +1843,27 @@ module zap_tb;
+@@ -1603,6 +1850,27 @@ module zap_tb;
                                cases[pc + 3], arg[23]);
                      pc = pc + 4;
                  end
@@ -469,7 +504,7 @@ index a1bc554..8fe2054 100644
                      fail($sformatf("program: unknown command %h at %0d", word, pc));
                      break;
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index 1f1b773..fefe78b 100644
+index 1f1b773..e83fb45 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
 @@ -44,6 +44,8 @@ OP_PIPELINED = 0x19
@@ -521,7 +556,21 @@ index 1f1b773..fefe78b 100644
      def rstn_set(self, value):
          self.program.append((OP_RSTN_SET << 24) | value)
          if not value:
-@@ -1395,29 +1430,45 @@ def reset_clk():
+@@ -1383,6 +1418,13 @@ def reset_clk():
+         case.wait_clear()
+         case.write(cor(0, 5), 1000 + after)
+ 
++    # rst_n at its minimum with the synchronizer bypassed
++    case.test_mode(1)
++    case.reset(RSTN, 60)
++    case.after_clk_reset()
++    case.read_cor(0, 5)
++    case.test_mode(0)
++
+     # traffic after the last reset
+     setup()
+     window()
+@@ -1395,29 +1437,45 @@ def reset_clk():
  
  
  def reset_hclk():
@@ -573,7 +622,7 @@ index 1f1b773..fefe78b 100644
      case.write(CTRL, 3)
  
      # hresetn during traffic: the clk domain carries on
-@@ -1434,8 +1485,8 @@ def reset_hclk():
+@@ -1434,8 +1492,8 @@ def reset_hclk():
      case.read(inv_s(0, 4))
      for after in range(0, 24, 3):
          case.reset_in_transfer(HRESETN, gain(1), after, 40)
@@ -583,7 +632,7 @@ index 1f1b773..fefe78b 100644
      case.wait_done(0)
      case.wait_done(1)
      for act in range(2):
-@@ -1473,6 +1524,13 @@ def reset_both():
+@@ -1473,6 +1531,13 @@ def reset_both():
          case.read(gain(1), 0)
          case.wait_clear()
  
@@ -597,3 +646,12 @@ index 1f1b773..fefe78b 100644
      # together in mid-traffic, with hresetn at its own minimum
      setup()
      case.release()
+@@ -1496,7 +1561,7 @@ def reset_both():
+     for act in range(2):
+         case.wait_frames(act)
+ 
+-    # test_mode bypasses both synchronizers
++    # test_mode bypasses the clk synchronizer
+     case.pes_hold()
+     case.test_mode(1)
+     case.reset(RSTN, 60)
