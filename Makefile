@@ -19,8 +19,8 @@ help:
 	@echo "make density    the kit's density rules on both filled GDSs; make equiv-final: the routed netlists against the RTL"
 	@echo "make clock-insertion SIGNOFF_OUT=build/signoff_full PERIOD=8.70   clock arrival and skew of a sign-off run at each corner"
 	@echo "make signoff    every stage of A0 and B0 from the RTL, and both whole sign-off runs"
-	@echo "make sat-source | sat-bench | sat-function   the saturation interrupt's patched copy, its bench, its function sign-off"
-	@echo "make a1 | b1    the saturation interrupt made on the spares of A0's and B0's routed databases"
+	@echo "make sat-source | sat-bench | sat-function   A1's and B1's patched copy (saturation interrupt, hresetn release), its bench, its function sign-off"
+	@echo "make a1 | b1    both changes made on the spares of A0's and B0's routed databases"
 	@echo "make worst-paths SIGNOFF_OUT=build/signoff_full PERIOD=8.70   five worst setup and hold paths of a whole sign-off run"
 
 # MODEL

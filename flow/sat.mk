@@ -1,7 +1,7 @@
-# SATURATION INTERRUPT (A1 AND B1)
-# The RTL, bench and model of the change are a patch on those of A0 and B0, which stay
-# as they are. The patch is applied to a copy in build/sat, whose design description
-# names the copy's files.
+# SATURATION INTERRUPT AND HRESETN RELEASE (A1 AND B1)
+# The RTL, bench and model of the changes are patches on those of A0 and B0, which stay
+# as they are. The patches are applied in order to a copy in build/sat, whose design
+# description names the copy's files and the revisions' constraints.
 include tools/eco.mk
 
 SAT_SRC := build/sat

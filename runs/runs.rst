@@ -498,3 +498,41 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - 923,439 (A0 and A1), no cell added or moved
+   * - 042 bench with one lane (scratch copy of the RTL)
+     - RTL simulation: update 2,997 cycles, landing 9,378, header at edge
+       5,582
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 043 A1 and B1 with the hresetn release, clean checkout of 93c28c5
+     - every check of A1 and B1 passes; verdicts fail only on six stale
+       pending rows; post-run checks pass
+     - +0.373 (A1)
+     - 0
+     - +0.214 (B1)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A1), 0 cells added, removed, resized or moved
+   * - 043 A0 and B0 in the development build, configurations of 5a8e2cd
+     - SIGNOFF PASS for both, record compared
+     - +0.374 (A0)
+     - 0
+     - +0.259 (B0)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A0)
+   * - 043 A1 and B1 in the development build at e684733
+     - SIGNOFF PASS for both, record compared
+     - +0.373 (A1)
+     - 0
+     - +0.214 (B1)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A1)
