@@ -280,9 +280,9 @@ who had the requirements, the plan, the documents and the patches.
    * - 22
      - With both resets released together, the slave's view of the ``clk``
        domain's reset (CLKRST) comes out of ``hresetn`` showing the domain
-       running and then sees it in reset, so the transfers on edges 1 to 3
-       end with ERROR and the fourth is served, where A0 served the third
-       and the documents promised service on the first.
+       running and then sees it in reset, so transfers up to edge 4 can end
+       with ERROR and the fifth is served at the latest, where A0 served the
+       third and the documents promised service on the first.
      - serious
      - ERROR is a refusal without effect, which the requirements allow. The
        documents give the rule (ERROR may come until the third edge after

@@ -223,8 +223,8 @@ bridge (ZAP learning engine specification, section Clocks, resets and modes).
        domain leaves reset on the second rising ``hclk`` edge, and the first
        transfer may start on the third. In every revision a transfer may
        end with ERROR until the third ``hclk`` edge after the ``clk`` domain
-       leaves reset. After both resets together, at the stated clocks, A1
-       and B1 refuse the first three edges and serve the fourth, and A0 and
+       leaves reset. After both resets released together, A1 and B1 serve
+       the fifth edge at the latest and can serve earlier ones, and A0 and
        B0 serve the third
 
 Either reset may be asserted alone. The outcomes that the SoC sees are these:
@@ -575,9 +575,10 @@ the metal and via layers alone. For the SoC they change:
 - the release of ``hresetn``, which must come on a rising edge of ``hclk``
   within the AHB-Lite input budget (see Resets and Port timing);
 - after both resets released together, the first transfer served: in A0 and
-  B0 on the third ``hclk`` edge, in A1 and B1 on the fourth, with ERROR
-  before it, so firmware that starts at once retries a transfer that ends
-  with ERROR;
+  B0 on the third ``hclk`` edge, in A1 and B1 on the third edge after the
+  ``clk`` domain leaves reset, which is the fifth at the latest and can be
+  the first, with ERROR before it, so firmware that starts at once retries a
+  transfer that ends with ERROR;
 - none of the ports, pins, the outline, the grid or the other timing budgets
   at the ports;
 - the netlist view and the SPEF, Liberty models and SDC of each revision,

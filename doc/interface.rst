@@ -198,9 +198,10 @@ transfer may start on the first rising edge of ``hclk`` after ``hresetn``
 rises. After ``hresetn`` alone such a transfer waits until the bridge's old
 acknowledge is seen low and ends OKAY with its effect, after seven to nine wait
 states. When ``rst_n`` is released with ``hresetn``, the ``clk`` domain's
-reset decides, as below: at the stated clocks the transfers on the first three
-edges end with ERROR, without effect, and the fourth is served. A transfer seen while
-``hresetn`` is low starts nothing, and ``hreadyout`` is high in reset, as
+reset decides, as below: a transfer may end with ERROR, without effect, until
+the third ``hclk`` edge after the ``clk`` domain leaves reset. Within the
+release budget of ``hresetn`` that is the fifth edge at the latest, and earlier
+edges can be served. A transfer seen while ``hresetn`` is low starts nothing, and ``hreadyout`` is high in reset, as
 AHB-Lite requires.
 
 In A0 and B0 the ``hclk`` domain leaves reset through a reset synchronizer, on

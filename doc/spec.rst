@@ -1247,8 +1247,14 @@ the first edge, and drives selected transfers while ``hresetn`` is low. Its
 ``reset_both`` run releases both resets together and places a write on each
 of the first four edges, at three phases of ``clk``. The slave sees the
 ``clk`` domain's reset through CLKRST, which now leaves ``hresetn`` showing the
-domain running and then samples it, so after both resets together the
-transfers on the first three edges end with ERROR, without effect, where A0
+domain running and then samples it. After both resets released together, a
+transfer on the first, second or third edge is therefore decided by the
+``clk`` domain's reset as CLKRST samples it on the first edge, and one on the
+fourth by its value on the second. Within the release budget of ``hresetn``
+and at any phase of ``clk`` the domain leaves reset between about 8.3 and
+21.9 ns after the edge that releases ``hresetn``. A transfer may therefore end
+with ERROR, without effect, until the third edge after the domain leaves
+reset, which is the fifth at the latest, and earlier edges can be served. A0
 and B0 serve the third (interface specification, section AHB-Lite slave).
 
 The netlist patch (``flow/eco_reset.tcl``, run by the same patch script) finds

@@ -74,8 +74,8 @@ Review and bench
 A review of the mend (design review rows 21 to 24) found that with both resets
 released together the slave's view of the ``clk`` domain (CLKRST) comes out
 of ``hresetn`` showing the domain running and then samples it in reset, so
-the first three edges end with ERROR, without effect, and the fourth is
-served, where A0 served the third. ERROR is a refusal without effect, so the
+at the bench's ``clk`` phases the first three edges end with ERROR, without
+effect, and the fourth is served, where A0 served the third. ERROR is a refusal without effect, so the
 documents now give the rule and the changed first edge. The bench now requires
 OKAY with the effect after ``hresetn`` alone, puts the first access after every
 ``hresetn`` cut on the first edge, drives selected transfers during
