@@ -536,3 +536,14 @@ corner on the main clock; the stage says which parasitics.
      -
      - 0
      - 923,439 (A1)
+   * - 044 release run of 1.5, clean checkout of f2512b5, all four revisions
+     - SIGNOFF PASS for A0, B0, A1 and B1, lock and record compared; every
+       project script passes
+     - +0.374 (A0), +0.373 (A1)
+     - 0
+     - +0.259 (B0), +0.214 (B1)
+     - +0.068
+     -
+     - 0
+     - 923,439 (A0 and A1), 0 cells added, removed, resized or moved by A1
+       and B1
